@@ -1,0 +1,17 @@
+# Islay-WFC build: reference model, bench, flow and sign-off
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/islay_wfc.toml
+
+.PHONY: all check bench
+
+all: model bench
+
+include model/Makefile.fragment
+-include flow/Makefile.flow
+
+# Sign-off groups that need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+check:
+	bash .ci/run
