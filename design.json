@@ -1,0 +1,56 @@
+{
+  "top": "islay_wfc",
+  "files": [
+    "rtl/wfc_sync.sv",
+    "rtl/wfc_reset_sync.sv",
+    "rtl/wfc_clock_gate.sv",
+    "rtl/wfc_sram_1024x64.sv",
+    "rtl/wfc_butterfly.sv",
+    "rtl/wfc_fft_engine.sv",
+    "rtl/wfc_fbuf_ports.sv",
+    "rtl/wfc_predictor.sv",
+    "rtl/wfc_stream_in.sv",
+    "rtl/wfc_stream_out.sv",
+    "rtl/wfc_frame_ctrl.sv",
+    "rtl/wfc_apb_slave.sv",
+    "rtl/wfc_apb_cdc.sv",
+    "rtl/wfc_regs.sv",
+    "rtl/wfc_mbist.sv",
+    "rtl/islay_wfc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.708, "target_ns": 9.708},
+    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "islay_wfc_tb",
+    "files": ["tb/islay_wfc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=saturated",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=apb",
+      "+test=reload",
+      "+test=resets +seed=7",
+      "+test=cdc +seed=3",
+      "+test=bist",
+      "+test=edges"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/islay_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

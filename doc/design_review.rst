@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by reviewers who had no part in it.
+They worked concrete cases through the plan and reported only faults they could show.
+A second review later added six cases, all of which held for the plan as it stood. The
+specification now contains every fix below. Severity is serious where the block would
+give wrong commands or hang, and minor where a budget or a corner case was wrong.
+
+Testbench runs are named by their ``+test`` name, model tests by their function in
+``model/test_model.py``.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The gain index m = 64 ky + kx put mode (32, 0) at 0x10000, which wrapped to
+       0x0000, so 1,024 modes could not be loaded and landed in register space.
+     - serious
+     - m = 32u + v, table at 0x8000 to 0xFFFF, m[10] selects the GN pair.
+     - apb (records of modes 0, 1023, 1024, 2047 and a frame that depends on mode
+       (63, 31))
+   * - 2
+     - The constant-geometry stages leave the spectrum bit-reversed. A tilt put its
+       energy in physical column 32, which the plan zeroed as Nyquist, and the raster
+       output came out scrambled.
+     - serious
+     - Address maps for the predictor's reads and writes and for the output port.
+     - ``single_mode_frames``, ``forward_transform``, smoke
+   * - 3
+     - An early SRAM clock sized for the fast corner (0.32 ns) is about 0.66 ns at slow
+       and leaves about -0.25 ns of hold on all 1,408 data and mask pins.
+     - serious
+     - SRAM clock about 0.9 ns early at the slow corner.
+     - first clock-tree run (hold slack at the SRAM pins at both corners, hold buffers
+       inserted)
+   * - 4
+     - A beat offered as ``A_BIST_EN`` fell was accepted and never written, and March
+       C- left its patterns in GN and ST, so the first frame after BIST gave large
+       commands with no gains loaded.
+     - serious
+     - Synchronized ``bist_en``, one register for ``A_BIST_EN`` with quiet cycles around
+       it, traffic and APB held off, clear on exit.
+     - bist
+   * - 5
+     - A gain write during the clear was answered OKAY and then zeroed. With ``rst_n``
+       alone, a pending APB access waited for a domain in reset, and a lost acknowledge
+       replayed the write after release.
+     - serious
+     - Ready flag from the ``clk`` domain, refusal while it is low, and the ``clk``
+       side waits to see the request low after its reset.
+     - resets, cdc
+   * - 6
+     - With rows 0 to 31 at +32767 and rows 32 to 63 at -32768, the first column
+       butterfly rounds (32767 + 32768) / 2 up to 32768, which wrapped to -32768.
+     - serious
+     - Every stage output saturates and is counted in SATURATION.
+     - ``saturation_edges``, edges (clipped tip, full scale)
+   * - 7
+     - The four samples of an output beat lie in two words of one bank, so a beat took
+       two cycles.
+     - minor
+     - One word from each bank per cycle and an eight-beat reorder buffer.
+     - smoke and workload (``out_valid`` held through a frame), workload latency
+   * - 8
+     - Conjugate writes in column 0 made mode (59, 0) overwrite mode (5, 0), so the
+       result depended on walk order.
+     - minor
+     - No conjugate writes in column 0. The output gives the mean of each pair.
+     - ``column_zero_pairs``, edges (pairs case)
+   * - 9
+     - A record written as four APB words could be read by the predictor half updated.
+     - minor
+     - Holding register and one 128-bit commit on word 3.
+     - reload
+   * - 10
+     - The frame-buffer word address (r, c without c[0]) was 11 bits for 1,024 words.
+     - minor
+     - Word {r[5:0], c[4:1]}, since the bank bit fixes c[5].
+     - ``schedule_two_lanes``, ``schedule_one_lane``
+   * - 11
+     - Via4 into an SRAM needs 46 cuts per rail and TopVia1 under a tap 22, not 45 and
+       21, and the south-heavy load puts 8.7 mV on 250 um of TopMetal1.
+     - minor
+     - 46 Via4 cuts per macro and rail, 30 TopVia1 cuts per tap, at least 275 um of
+       TopMetal1 per rail.
+     - IR and current-density report
+   * - 12
+     - The one-lane plan overlapped the first stage with the input, which a
+       single-port IBUF cannot serve.
+     - minor
+     - No overlap. One lane is acceptable only with under 1,632 cycles of fill and
+       drain in all.
+     - synthesis cell count for both lane counts, ``schedule_one_lane``, workload
+   * - 13
+     - Row R2 was 336 um high for a 336.46 um macro.
+     - minor
+     - R2 from 997 to 1,333.5 um.
+     - floorplan check
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ties rounded upward in the halved forward stages, unity gains and
+       full-scale random phase put a fixed offset of about +1,000 LSB (the model shows
+       +1,983) on command (0, 0) in every frame, and a model with the same rule agrees.
+     - serious
+     - Round half to even in every forward and inverse rounding.
+     - ``rounding_bias`` (mean error per sample over 256 frames against floating
+       point), smoke
+   * - S2
+     - Layer states without fraction bits stop short of the measurement. With
+       K1 = 1/16 a state at 93 against 100 stays there, 7 to 8 LSB short in most modes.
+     - serious
+     - Dithered rounding of every gain and rotation product from a specified LFSR.
+     - ``dither_convergence``, ``lfsr_maximal_length``, workload
+   * - S3
+     - After ``rst_n`` alone at beat 500, the source's remaining beats were counted
+       from zero, and a check that only reported the error would have shifted every
+       later frame by 524 beats.
+     - serious
+     - ``in_last`` always resets the beat counter. Early and missing ``in_last``
+       discard the frame and are counted in FRAMING.
+     - framing, resets
+   * - S4
+     - ``presetn`` alone could change the crossing address and data while the ``clk``
+       side sampled them, and write a damaged record to another mode.
+     - serious
+     - Crossing registers without reset, loaded only while the handshake is idle. A
+       request already seen completes. Minimum ``presetn`` of 2 ``pclk`` cycles.
+     - cdc, resets
+   * - S5
+     - Gain writes accepted during the clear after BIST were later zeroed by it, and
+       the host was told they had succeeded.
+     - serious
+     - The ready flag stays low from the BIST request until the clear after BIST has
+       finished.
+     - bist (gain writes through the clear after BIST)
+   * - S6
+     - A write of only word 3 committed the three words left in the holding register
+       from another mode, so mode 5 took over the gains of mode 2047.
+     - serious
+     - Mode number and valid bit per word in the holding register. An incomplete
+       commit writes nothing and returns ``pslverr``.
+     - apb (lone word 3, mixed modes, interleaved records)

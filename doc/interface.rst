@@ -1,0 +1,464 @@
+Islay-WFC interface description
+===============================
+
+The block has two valid/ready streams on the core clock, an APB3 slave on its own clock,
+and the scan and memory BIST pins. Frames of phase come in on the input stream, predicted
+mirror commands go out on the output stream, and the host loads the predictor's gains
+and reads status through the APB. This document gives everything that is seen at the
+ports and registers. The specification describes how the block works inside.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 7 12 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 9.708 ns (103 MHz)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low, at least 4 ``clk`` cycles
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - input beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block accepts an input beat
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of an input frame
+   * - ``in_data``
+     - in
+     - 64
+     - ``clk``
+     - four phase samples
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the driver accepts an output beat
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of an output frame
+   * - ``out_data``
+     - out
+     - 64
+     - ``clk``
+     - four mirror commands
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 40 ns (25 MHz) or slower, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - reset of the ``pclk`` domain, active low, at least 2 ``pclk`` cycles
+   * - ``paddr``
+     - in
+     - 16
+     - ``pclk``
+     - byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, zero except in the last cycle of a successful read
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - ends the access phase
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - error response, valid with ``pready``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, 0 in function and BIST
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also forces the clock gates on
+   * - ``scan_in``
+     - in
+     - 8
+     - scan
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan
+     - scan chain outputs, zero before scan insertion
+   * - ``bist_en``
+     - in
+     - 1
+     - async
+     - level that requests memory BIST
+   * - ``bist_done``
+     - out
+     - 1
+     - ``clk``
+     - March test finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - ``clk``
+     - a mismatch was seen, valid when ``bist_done`` is 1
+
+Every stream output comes from a register, and no stream output depends on a stream
+input in the same cycle.
+
+Streams
+-------
+
+A beat moves on a rising ``clk`` edge at which valid and ready are both high. The block
+never holds ``in_ready`` back waiting for ``in_valid``, and the source may drop
+``in_valid`` between beats. Once ``out_valid`` is high, ``out_data`` and ``out_last``
+hold until the beat is accepted.
+
+A frame is 64 x 64 samples in raster order, sample n = 64r + c for row r and column c,
+16-bit two's complement. Beat b (0 to 1023) carries samples 4b to 4b + 3, sample 4b + j
+in bits 16j+15:16j. The output uses the same format, so beat b = 16r + q of a command
+frame carries commands (r, 4q) to (r, 4q + 3).
+
+.. list-table:: Example beat
+   :header-rows: 1
+
+   * - Bits
+     - 63:48
+     - 47:32
+     - 31:16
+     - 15:0
+   * - beat 17
+     - sample (1, 7)
+     - sample (1, 6)
+     - sample (1, 5)
+     - sample (1, 4)
+
+Input framing
+~~~~~~~~~~~~~
+
+The input port counts accepted beats from zero. ``in_last`` always returns the counter
+to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - ``in_last`` on beat 1,023
+     - the frame is good and is processed
+   * - ``in_last`` on an earlier beat
+     - the frame is discarded and FRAMING[15:0] counts one
+   * - beat 1,023 without ``in_last``
+     - the frame is discarded and FRAMING[31:16] counts one. Every following beat up to
+       and including the next ``in_last`` is discarded too, without a further count.
+
+The counter is zero after ``rst_n`` and after memory BIST. A source that resumes in the
+middle of a frame after either of them therefore produces one early ``in_last``, and
+the frame after it is stored correctly.
+
+Input flow
+~~~~~~~~~~
+
+``in_ready`` is low during ``rst_n``, during the memory clear, from shortly after
+``bist_en`` rises until the clear after BIST has finished, and while IBUF holds a good
+frame that the engine has not yet read. IBUF is free again when the first forward stage
+has read it, about 1,040 cycles after the engine starts on that frame. A frame offered
+while the engine is busy is therefore accepted as long as IBUF is free, and then waits
+there until the engine finishes the current frame. A frame offered while IBUF is still
+full waits at the port with ``in_ready`` low and is accepted once the engine has read
+IBUF. Apart from these cases, ``in_ready`` stays high, also in the middle of a frame.
+
+Output flow
+~~~~~~~~~~~
+
+The output port sends the 1,024 beats of each processed frame in order, with
+``out_last`` on beat 1,023. With ``out_ready`` held high, ``out_valid`` stays high for
+1,024 consecutive cycles. ``out_ready`` may stay low for any length of time. The output
+pass then stops, and with it the engine, because the next frame's first stage writes the
+buffer that the output port reads. Nothing is lost: the next frame waits in IBUF, and
+the port after it waits with ``in_ready`` low. ``out_valid`` is low during ``rst_n`` and
+the clear.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the acceptance of a frame's last input beat to the acceptance of its last output
+beat, with ``out_ready`` held high and the engine idle when the frame arrives, the block
+takes at most 60,000 cycles (estimate 34,060 with two lanes). With frames offered back
+to back, a new frame can start every 68,000 cycles or less (estimate about 34,050 with
+two lanes).
+
+APB
+---
+
+The slave follows APB3 with wait states. Every access is carried to the register file
+in the ``clk`` domain by a four-phase handshake, and ``pready`` stays low until the
+answer returns. A register access takes about seven ``pclk`` cycles from the setup
+phase to the end of the access, depending on the phase between the clocks, and a gain
+access up to 8 ``clk`` cycles more (estimates from the handshake's synchronizer
+stages). ``prdata`` is zero except in the last cycle of a successful read. All
+registers are 32 bits wide and ``paddr[1:0]`` must be zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 17 13 8 15 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x1571_0001
+     - block identifier
+   * - 0x0004
+     - STATUS
+     - RO
+     - 0x0000_0001 after the clear
+     - see below
+   * - 0x0008
+     - FRAMES
+     - RO
+     - 0
+     - frames whose last output beat was accepted
+   * - 0x000C
+     - SATURATION
+     - RW
+     - 0
+     - FFT saturation events (forward and inverse) since reset or the last write,
+       saturating at 0xFFFF_FFFF. Any write clears it, whatever the data.
+   * - 0x0010
+     - FRAMING
+     - RW
+     - 0
+     - [15:0] early ``in_last`` count, [31:16] missing ``in_last`` count, each
+       saturating at 0xFFFF. Any write clears both.
+   * - 0x0014
+     - LATENCY
+     - RO
+     - 0
+     - cycles from the last input beat to the last output beat of the most recent frame
+   * - 0x8000 + 16m + 4w
+     - GAIN
+     - RW
+     - 0 after every clear
+     - mode m (0 to 2047), word w: 0 K1, 1 K2, 2 R1, 3 R2
+
+LATENCY counts between internal pulses that lag the port handshakes by a few cycles,
+so it may differ from the cycle count at the ports by up to 8 cycles. FRAMES and
+LATENCY wrap at 2^32.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - core_ready
+     - the ``clk`` domain is out of reset, the clear has finished and BIST is not
+       requested
+   * - 1
+     - engine_busy
+     - a frame is in the engine or the output port
+   * - 2
+     - frame_ready
+     - IBUF holds a good frame that the engine has not started
+   * - 3
+     - bist_mode
+     - the macros are in BIST mode
+   * - 31:4
+     -
+     - zero
+
+Every access is refused while the ready flag is low, so a successful read always shows
+bit 0 set and bit 3 clear.
+
+Gain words
+~~~~~~~~~~
+
+Each 32-bit gain word holds one complex Q1.14 value, real part in bits 15:0 and
+imaginary part in bits 31:16 (16384 is 1.0). A mode's record is committed in one piece:
+
+* Words 0, 1 and 2 of mode m go into a holding register that remembers the mode and a
+  valid bit per word. They are answered OKAY. Writing a word again replaces it, and the
+  three words may come in any order.
+* A word 0 to 2 for a different mode clears the valid bits and starts a new record.
+* A write of word 3 of mode m commits all 128 bits if words 0, 1 and 2 are valid for
+  mode m, and is answered OKAY. Otherwise nothing is written and the answer is
+  ``pslverr``. Either way the valid bits are cleared, so every record needs all four
+  words again.
+* A read returns the word of the committed record, never the holding register.
+
+For example, after a full load of the table, a write of only 0x8000 + 16 x 5 + 12
+(R2 of mode 5) fails and leaves mode 5 unchanged. Words of two modes written in turn
+(mode 100 word 0, mode 1500 word 0, mode 100 word 1, ...) make both word-3 writes fail.
+A refused access of any kind (unaligned, not ready) leaves the holding register as it
+was.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+``pslverr`` is 1, read data is zero and a write has no effect for:
+
+* an address with ``paddr[1:0]`` not zero,
+* an address from 0x0018 to 0x7FFF,
+* a write to ID, STATUS, FRAMES or LATENCY,
+* a word-3 gain write that does not complete a record, as above,
+* any access while the ready flag is low, that is during ``rst_n`` and the clear after
+  it, from a BIST request until the clear after BIST has finished, and in the first four
+  ``pclk`` cycles after ``presetn`` rises.
+
+An access refused because the ready flag is low ends at once, with ``pready`` and
+``pslverr`` high in the first cycle of the access phase.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Gain commit against the predictor reading the same mode
+     - The predictor uses either the whole old or the whole new record, never a mix.
+       The new record is used from the first predictor slot whose read follows the
+       write. When the word-3 write has been answered before a frame's predictor pass
+       starts, that pass uses the new record. Within a running pass the order is free.
+   * - Gain read during a predictor pass
+     - Served within 8 ``clk`` cycles, with no effect on the pass.
+   * - Counter event in the cycle of a clearing write to SATURATION or FRAMING
+     - The clear wins and that cycle's events are not counted.
+   * - APB access during ``rst_n`` or the clear after it
+     - Refused at once with ``pslverr``. After the clear all gains are zero and
+       FRAMES, SATURATION, FRAMING and LATENCY read zero.
+   * - APB access in progress when ``rst_n`` falls
+     - Ended by the ``pclk`` side with ``pslverr`` within about three ``pclk`` cycles,
+       or completed normally if its answer had already crossed. Its effect is lost in
+       the reset in either case, and it is never executed after the reset.
+   * - APB access during ``presetn``
+     - The slave holds ``pready`` low. An access that is still in its access phase when
+       the reset is released ends with ``pslverr``.
+   * - APB access in progress when ``presetn`` falls
+     - If the ``clk`` side has already seen it, it completes there (a gain record is
+       committed whole or not at all) and its answer is dropped. Otherwise it is not
+       executed. The host cannot tell which, so it rereads what it wrote.
+   * - APB access in the first cycles after ``presetn`` rises
+     - Refused with ``pslverr`` if its setup phase falls in the first four ``pclk``
+       cycles (two for the reset synchronizer, two for the ready flag's). Served
+       normally from the fifth.
+   * - APB access in the first cycle after the ready flag rises
+     - Served normally.
+   * - APB access during BIST and the clear after it
+     - Refused at once with ``pslverr``. After the clear all gains are zero.
+   * - APB access in progress when the ready flag falls for BIST
+     - Ended with ``pslverr``. The ``clk`` side may still have carried it out (a word
+       stored in the holding register, a counter cleared, a record committed). After
+       any ``pslverr`` on a gain word the host rewrites the whole record.
+   * - Input frame offered while the engine is busy
+     - Accepted into IBUF once the current frame's first stage has read IBUF, then
+       processed when the engine is free. No beat is accepted while ``in_ready`` is low.
+   * - Long output backpressure
+     - The engine stalls and nothing is lost, as in Output flow.
+   * - BIST requested during traffic
+     - ``in_ready`` falls a few cycles after ``bist_en`` rises. The frame in the engine
+       and a good frame already complete in IBUF are processed and output first, and the
+       APB is served meanwhile. Then the APB is refused and a partial input frame is
+       dropped. After BIST its remaining beats end in an early ``in_last``.
+   * - ``bist_en`` falls before ``bist_done``
+     - The test stops, ``bist_done`` and ``bist_fail`` stay or return to 0, and the
+       clear runs as on a normal exit.
+   * - ``rst_n`` alone in the middle of a frame
+     - The frame is lost, ``in_ready`` and ``out_valid`` fall at once, and output beats
+       not yet accepted are never sent. Beats of the interrupted input frame offered
+       after the clear end in an early ``in_last``.
+   * - ``rst_n`` during BIST
+     - BIST stops, ``bist_done`` and ``bist_fail`` fall, and the clear runs.
+   * - ``presetn`` alone during traffic or BIST
+     - No effect on the streams or on BIST.
+
+Memory BIST
+-----------
+
+Hold ``bist_en`` high to run the March test. The block first finishes the frames it has
+accepted, then tests all eleven macros, which takes about 20,500 cycles (200 us), and
+raises ``bist_done``. ``bist_fail`` is valid when ``bist_done`` is 1 and stays until
+``bist_en`` falls. After ``bist_en`` falls, ``bist_done`` and ``bist_fail`` return to 0,
+the state and gain memories are cleared, and the block is ready again (STATUS readable,
+``in_ready`` high) about 1,030 cycles later. The gains must then be loaded again.
+
+Figures printed by the testbench
+--------------------------------
+
+The testbench ``tb/islay_wfc_tb.sv`` is run with ``+test=NAME``. Runs that measure
+something print these lines, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``
+and its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Line
+     - Run
+     - Meaning
+   * - ``FIGURE latency_cycles N``
+     - workload
+     - longest latency in ``clk`` cycles from a frame's last input beat to its last
+       output beat, with ``out_ready`` held high and frames every 68,000 cycles. The
+       limit is 60,000.
+   * - ``FIGURE frame_interval_cycles N``
+     - saturated
+     - steady-state interval in ``clk`` cycles between the first input beats of frames
+       offered back to back. The limit is 68,000.
+   * - ``FIGURE busy_start_ns N``
+     - workload
+     - start of the power window, the last input beat of the third frame
+   * - ``FIGURE busy_end_ns N``
+     - workload
+     - end of the power window, the last output beat of the same frame

@@ -1,0 +1,1795 @@
+// Self-checking top-level testbench of islay_wfc
+`timescale 1ns/1ps
+
+module islay_wfc_tb;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID         = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS     = 16'h0004;
+  localparam logic [15:0] ADDR_FRAMES     = 16'h0008;
+  localparam logic [15:0] ADDR_SATURATION = 16'h000C;
+  localparam logic [15:0] ADDR_FRAMING    = 16'h0010;
+  localparam logic [15:0] ADDR_LATENCY    = 16'h0014;
+  localparam logic [31:0] ID_VALUE        = 32'h1571_0001;
+
+  // Sizes and timing rules
+  localparam int BEATS = 1024;
+  localparam int MODES = 2048;
+  localparam int SLOTS = 12;
+  localparam int CLEAR_CYCLES = 1024;
+  localparam int RESET_CYCLES = 4;
+  localparam real PCLK_PERIOD_NS = 40.0;
+  localparam int PRESET_PCLK_CYCLES = 2;
+
+  // Fill patterns that show a short vector file
+  localparam logic [63:0] UNLOADED_BEAT = 64'hDEAD_F00D_0BAD_CAFE;
+  localparam logic [127:0] UNLOADED_RECORD = {4{32'hDEAD_F00D}};
+
+  // K1 = R1 = 1.0, K2 = R2 = 0, as {R2, R1, K2, K1}
+  localparam logic [127:0] UNITY_RECORD = 128'h00000000_00004000_00000000_00004000;
+
+  typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_result_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM} ready_mode_t;
+
+  // Ports of the design
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic in_last = 1'b0;
+  logic [63:0] in_data = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic out_last;
+  logic [63:0] out_data;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic [15:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic bist_en = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+
+  islay_wfc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_last(in_last),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_last(out_last),
+    .out_data(out_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_en(bist_en),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // Run settings
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  real clk_period_ns = 9.708;
+  real pclk_phase_ns = 13.3;
+  longint watchdog_cycles = 1_000_000;
+  string activity = "start";
+  bit failed = 1'b0;
+  bit monitors_on = 1'b0;
+
+  // Clocks and cycle count
+  longint cycle = 0;
+  realtime clk_drive_time = -1.0;
+  realtime pclk_drive_time = -1.0;
+
+  // Inputs change a quarter period after the rising edge of their clock, never on it
+  event clk_drive;
+  event pclk_drive;
+
+  // Ports as they stood just before the latest rising edge of their clock. Every check and
+  // handshake decision reads these, because the design's flip-flops may already have
+  // switched when a bench process wakes up on the edge.
+  logic seen_rst_n = 1'b1;
+  logic seen_in_valid = 1'b0;
+  logic seen_in_ready = 1'b0;
+  logic seen_out_valid = 1'b0;
+  logic seen_out_ready = 1'b0;
+  logic seen_out_last = 1'b0;
+  logic [63:0] seen_out_data = '0;
+  logic seen_bist_en = 1'b0;
+  logic seen_bist_done = 1'b0;
+  logic seen_bist_fail = 1'b0;
+  logic seen_presetn = 1'b1;
+  logic seen_psel = 1'b0;
+  logic seen_penable = 1'b0;
+  logic seen_pready = 1'b0;
+  logic seen_pslverr = 1'b0;
+  logic [31:0] seen_prdata = '0;
+
+  // Random numbers (xorshift, seeded from +seed)
+  logic [31:0] random_state = 32'h2545_F491;
+
+  // Vectors and the gain table as the design should hold it
+  logic [63:0] stimulus [0:SLOTS*BEATS-1];
+  logic [63:0] expected [0:SLOTS*BEATS-1];
+  logic [63:0] file_frame [0:BEATS-1];
+  logic [127:0] file_gains [0:MODES-1];
+  logic [127:0] gains_a [0:MODES-1];
+  logic [127:0] gains_b [0:MODES-1];
+  logic [127:0] gain_model [0:MODES-1];
+
+  // Input stream
+  int in_gap_percent = 0;
+  bit in_abort = 1'b0;
+  bit sender_busy = 1'b0;
+  int in_beats_sent = 0;
+  longint last_in_cycle = 0;
+  longint good_in_first_cycle [$];
+  longint good_in_last_cycle [$];
+  realtime good_in_last_time [$];
+
+  // Output stream
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  bit ready_stall = 1'b0;
+
+  // Expected frames: slot of the expectation, and of the alternative (or -1)
+  int expect_a [$];
+  int expect_b [$];
+  int out_beat = 0;
+  bit match_a = 1'b1;
+  bit match_b = 1'b1;
+  int frames_out = 0;
+  int frames_since_reset = 0;
+  longint out_first_cycle [$];
+  longint out_last_cycle [$];
+  realtime out_last_time [$];
+  int out_choice [$];
+
+  // Held output beat
+  bit out_held = 1'b0;
+  logic [63:0] out_held_data = '0;
+  logic out_held_last = 1'b0;
+  int out_held_rst_events = 0;
+
+  // Reset and BIST bookkeeping
+  int rst_events = 0;
+  realtime rst_fall_time = -1.0;
+  realtime rst_rise_time = -1.0;
+  int preset_events = 0;
+  bit presetn_low_before = 1'b0;
+  longint clear_end_cycle = -1;
+  longint bist_rise_cycle = -1;
+  longint bist_clear_end_cycle = -1;
+  realtime refuse_from = 1.0e15;
+  realtime refuse_until = -1.0;
+
+  // APB master
+  int apb_timeout = 2000;
+  bit apb_busy = 1'b0;
+  bit traffic_stop = 1'b0;
+  realtime apb_start_time = 0.0;
+  realtime apb_end_time = 0.0;
+
+  // Failure and pass
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, %0.3f ns, clk cycle %0d)", reason, test_name, $realtime, cycle);
+    end
+    $finish;
+    forever #1000;
+  endtask
+
+  task automatic finish_run();
+    activity = "final idle check";
+    if (expect_a.size() != 0)
+      fail($sformatf("%0d expected output frames never came out", expect_a.size()));
+    repeat (64) @(posedge clk);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic logic [127:0] random_record();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+
+  task automatic run_clk();
+    forever begin
+      #(clk_period_ns / 2.0);
+      seen_rst_n = rst_n;
+      seen_in_valid = in_valid;
+      seen_in_ready = in_ready;
+      seen_out_valid = out_valid;
+      seen_out_ready = out_ready;
+      seen_out_last = out_last;
+      seen_out_data = out_data;
+      seen_bist_en = bist_en;
+      seen_bist_done = bist_done;
+      seen_bist_fail = bist_fail;
+      cycle = cycle + 1;
+      clk = 1'b1;
+      #(clk_period_ns / 4.0);
+      clk_drive_time = $realtime;
+      -> clk_drive;
+      #(clk_period_ns / 4.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(pclk_phase_ns);
+    forever begin
+      seen_presetn = presetn;
+      seen_psel = psel;
+      seen_penable = penable;
+      seen_pready = pready;
+      seen_pslverr = pslverr;
+      seen_prdata = prdata;
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 4.0);
+      pclk_drive_time = $realtime;
+      -> pclk_drive;
+      #(PCLK_PERIOD_NS / 4.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: more than %0d clk cycles, stuck at: %s (input beat %0d of the frame being sent, output beat %0d, %0d frames checked)",
+                     watchdog_cycles, activity, in_beats_sent, out_beat, frames_out));
+
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic read_frame_file(input string path);
+    if (!file_exists(path))
+      fail($sformatf("vector file %s is missing", path));
+    for (int i = 0; i < BEATS; i++)
+      file_frame[i] = UNLOADED_BEAT;
+    $readmemh(path, file_frame);
+    for (int i = 0; i < BEATS; i++)
+      if (file_frame[i] === UNLOADED_BEAT)
+        fail($sformatf("vector file %s has no beat %0d", path, i));
+  endtask
+
+  task automatic load_stimulus(input string case_name, input int frame, input int slot);
+    read_frame_file($sformatf("tests/cases/%s/in_%02d.hex", case_name, frame));
+    for (int i = 0; i < BEATS; i++)
+      stimulus[slot*BEATS + i] = file_frame[i];
+  endtask
+
+  task automatic load_expected(input string case_name, input string tag, input int slot);
+    read_frame_file($sformatf("tests/cases/%s/out_%s.hex", case_name, tag));
+    for (int i = 0; i < BEATS; i++)
+      expected[slot*BEATS + i] = file_frame[i];
+  endtask
+
+  // Reads a gain table into gains_a (table 0) or gains_b (table 1)
+  task automatic load_gain_file(input string case_name, input string file_name, input int table_index);
+    string path;
+    path = $sformatf("tests/cases/%s/%s", case_name, file_name);
+    if (!file_exists(path))
+      fail($sformatf("gain file %s is missing", path));
+    for (int m = 0; m < MODES; m++)
+      file_gains[m] = UNLOADED_RECORD;
+    $readmemh(path, file_gains);
+    for (int m = 0; m < MODES; m++) begin
+      if (file_gains[m] === UNLOADED_RECORD)
+        fail($sformatf("gain file %s has no record for mode %0d", path, m));
+      if (table_index == 0)
+        gains_a[m] = file_gains[m];
+      else
+        gains_b[m] = file_gains[m];
+    end
+  endtask
+
+  function automatic int count_frames(input string case_name);
+    int frames;
+    frames = 0;
+    while (frames < SLOTS && file_exists($sformatf("tests/cases/%s/in_%02d.hex", case_name, frames)))
+      frames++;
+    return frames;
+  endfunction
+
+  task automatic require_unity_gains(input string case_name);
+    for (int m = 0; m < MODES; m++)
+      if (gains_a[m] !== UNITY_RECORD)
+        fail($sformatf("%s gains are not unity at mode %0d (%h), so repeated frames have no fixed expectation", case_name, m, gains_a[m]));
+  endtask
+
+
+  task automatic wait_clk_drive();
+    if ($realtime != clk_drive_time)
+      @(clk_drive);
+  endtask
+
+  // Offers beats first_beat.. of the frame in a slot, in_last on beat last_at.
+  // Data wraps after beat 1,023. The caller sets in_abort to give up a frame.
+  task automatic send_beats(input int slot, input int first_beat, input int count, input int last_at, output bit completed);
+    bit good;
+    longint first_cycle;
+    int beat;
+    good = (first_beat == 0 && count == BEATS && last_at == BEATS - 1);
+    completed = 1'b0;
+    sender_busy = 1'b1;
+    in_beats_sent = 0;
+    first_cycle = 0;
+    wait_clk_drive();
+    for (int i = 0; i < count; i++) begin
+      beat = first_beat + i;
+      while (in_gap_percent > 0 && random_below(100) < in_gap_percent) begin
+        in_valid = 1'b0;
+        in_last = 1'b0;
+        @(clk_drive);
+        if (in_abort) begin
+          sender_busy = 1'b0;
+          return;
+        end
+      end
+      in_valid = 1'b1;
+      in_data = stimulus[slot*BEATS + (beat % BEATS)];
+      in_last = (beat == last_at);
+      forever begin
+        @(clk_drive);
+        if (seen_in_ready)
+          break;
+        if (in_abort) begin
+          in_valid = 1'b0;
+          in_last = 1'b0;
+          sender_busy = 1'b0;
+          return;
+        end
+      end
+      if (i == 0)
+        first_cycle = cycle;
+      in_beats_sent = i + 1;
+      last_in_cycle = cycle;
+      if (good && i == count - 1) begin
+        good_in_first_cycle.push_back(first_cycle);
+        good_in_last_cycle.push_back(cycle);
+        good_in_last_time.push_back($realtime);
+      end
+    end
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    completed = 1'b1;
+    sender_busy = 1'b0;
+  endtask
+
+  task automatic send_frame(input int slot);
+    bit completed;
+    send_beats(slot, 0, BEATS, BEATS - 1, completed);
+    if (!completed)
+      fail("a whole frame was expected to be sent");
+  endtask
+
+  task automatic send_frame_in_background(input int slot);
+    fork
+      begin
+        bit completed;
+        send_beats(slot, 0, BEATS, BEATS - 1, completed);
+      end
+    join_none
+    wait (sender_busy);
+  endtask
+
+
+  always @(clk_drive) begin
+    if (ready_stall)
+      out_ready = 1'b0;
+    else if (ready_mode == READY_RANDOM)
+      out_ready = (random_below(100) < ready_percent);
+    else
+      out_ready = 1'b1;
+  end
+
+
+  task automatic expect_frame(input int slot);
+    expect_a.push_back(slot);
+    expect_b.push_back(-1);
+  endtask
+
+  task automatic expect_either_frame(input int slot_a, input int slot_b);
+    expect_a.push_back(slot_a);
+    expect_b.push_back(slot_b);
+  endtask
+
+  task automatic flush_expected();
+    expect_a.delete();
+    expect_b.delete();
+    out_beat = 0;
+    match_a = 1'b1;
+    match_b = 1'b1;
+  endtask
+
+  task automatic check_output_beat();
+    logic [63:0] want_a;
+    logic [63:0] want_b;
+    logic want_last;
+    if (expect_a.size() == 0) begin
+      fail($sformatf("output beat with no frame expected (data %h, out_last %b)", seen_out_data, seen_out_last));
+      return;
+    end
+    want_a = expected[expect_a[0]*BEATS + out_beat];
+    want_last = (out_beat == BEATS - 1);
+    if (seen_out_last !== want_last)
+      fail($sformatf("output frame %0d beat %0d: out_last is %b, expected %b", frames_out, out_beat, seen_out_last, want_last));
+    if (expect_b[0] < 0) begin
+      if (seen_out_data !== want_a)
+        fail($sformatf("output frame %0d beat %0d: expected %h, got %h", frames_out, out_beat, want_a, seen_out_data));
+    end
+    else begin
+      want_b = expected[expect_b[0]*BEATS + out_beat];
+      if (seen_out_data !== want_a)
+        match_a = 1'b0;
+      if (seen_out_data !== want_b)
+        match_b = 1'b0;
+      if (!match_a && !match_b)
+        fail($sformatf("output frame %0d beat %0d: expected %h (old record) or %h (new record) consistently, got %h",
+                       frames_out, out_beat, want_a, want_b, seen_out_data));
+    end
+    if (out_beat == 0)
+      out_first_cycle.push_back(cycle);
+    if (out_beat == BEATS - 1) begin
+      out_last_cycle.push_back(cycle);
+      out_last_time.push_back($realtime);
+      out_choice.push_back((expect_b[0] < 0) ? 1 : int'({match_b, match_a}));
+      void'(expect_a.pop_front());
+      void'(expect_b.pop_front());
+      frames_out++;
+      frames_since_reset++;
+      out_beat = 0;
+      match_a = 1'b1;
+      match_b = 1'b1;
+    end
+    else
+      out_beat++;
+  endtask
+
+  // Output checks: data, held beats, and a frame without gaps when out_ready is held high
+
+  always @(posedge clk) begin
+    if (monitors_on && !failed) begin
+      if (out_held && seen_rst_n && rst_events == out_held_rst_events) begin
+        if (!seen_out_valid)
+          fail($sformatf("out_valid fell at output beat %0d before out_ready took it", out_beat));
+        else if (out_data !== out_held_data || seen_out_last !== out_held_last)
+          fail($sformatf("output beat %0d changed while out_valid was high and out_ready low (%h to %h)",
+                         out_beat, out_held_data, seen_out_data));
+      end
+      if (ready_mode == READY_ALWAYS && !ready_stall && out_beat != 0 && seen_rst_n && !seen_out_valid)
+        fail($sformatf("out_valid fell within a frame at beat %0d while out_ready was held high", out_beat));
+      if (seen_out_valid && seen_out_ready && seen_rst_n)
+        check_output_beat();
+    end
+    out_held = seen_out_valid && !seen_out_ready && seen_rst_n;
+    out_held_data = seen_out_data;
+    out_held_last = seen_out_last;
+    out_held_rst_events = rst_events;
+  end
+
+  // Ports stay shut while their logic is in reset, clearing or in memory BIST
+
+  always @(posedge clk) begin
+    if (monitors_on && !failed) begin
+      if (!seen_rst_n) begin
+        if (seen_in_ready)
+          fail("in_ready is high while rst_n is low");
+        if (seen_out_valid)
+          fail("out_valid is high while rst_n is low");
+      end
+      else if (cycle <= clear_end_cycle) begin
+        if (seen_in_ready)
+          fail($sformatf("in_ready rose %0d cycles after reset, before a %0d-cycle memory clear could finish",
+                         cycle - (clear_end_cycle - CLEAR_CYCLES), CLEAR_CYCLES));
+        if (seen_out_valid)
+          fail("out_valid is high during the memory clear after reset");
+      end
+      if (seen_bist_en && bist_rise_cycle >= 0 && cycle >= bist_rise_cycle + 8 && seen_in_ready)
+        fail("in_ready is high during memory BIST");
+      if (!seen_bist_en && cycle <= bist_clear_end_cycle && seen_in_ready)
+        fail("in_ready rose before the memory clear after BIST could finish");
+    end
+    if (!seen_rst_n)
+      clear_end_cycle = cycle + CLEAR_CYCLES;
+    if (seen_bist_en)
+      bist_clear_end_cycle = cycle + CLEAR_CYCLES;
+  end
+
+
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    rst_events++;
+  end
+
+  always @(posedge rst_n)
+    rst_rise_time = $realtime;
+
+  always @(negedge presetn)
+    preset_events++;
+
+  always @(posedge pclk) begin
+    if (monitors_on && !failed && (!seen_presetn || presetn_low_before) && seen_psel && seen_penable && seen_pready && !seen_pslverr)
+      fail("an APB access completed with OKAY while the APB slave was in reset");
+    presetn_low_before = !seen_presetn;
+  end
+
+  // The core refuses APB accesses from a few pclk cycles after rst_n falls until a clear can have finished,
+  // and inside a BIST window that the test sets.
+  function automatic bit core_refuses_apb(input realtime now);
+    if (rst_fall_time >= 0.0 && now > rst_fall_time + 5.0 * PCLK_PERIOD_NS) begin
+      if (!rst_n)
+        return 1'b1;
+      if (now < rst_rise_time + CLEAR_CYCLES * clk_period_ns)
+        return 1'b1;
+    end
+    return (now > refuse_from && now < refuse_until);
+  endfunction
+
+
+  // Starts at a pclk drive point and returns at the one after the edge that ends the access, so
+  // that the next access follows with no idle cycle. An access cut by presetn is held until
+  // presetn has risen and returns APB_ABORTED at the first drive point after that.
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output apb_result_t result);
+    int events_at_start;
+    int waits;
+    if ($realtime != pclk_drive_time)
+      @(pclk_drive);
+    while (!presetn)
+      @(pclk_drive);
+    apb_busy = 1'b1;
+    events_at_start = preset_events;
+    apb_start_time = $realtime;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? write_data : 32'h0;
+    @(pclk_drive);
+    if (preset_events == events_at_start) begin
+      penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(pclk_drive);
+        if (preset_events != events_at_start || seen_pready)
+          break;
+        waits++;
+        if (waits > apb_timeout)
+          fail($sformatf("APB %s of 0x%04h never completed (pready low for %0d pclk cycles)",
+                         write ? "write" : "read", address, waits));
+      end
+    end
+    if (preset_events != events_at_start) begin
+      while (!presetn)
+        @(pclk_drive);
+      psel = 1'b0;
+      penable = 1'b0;
+      read_data = 32'h0;
+      result = APB_ABORTED;
+      apb_end_time = $realtime;
+      apb_busy = 1'b0;
+      return;
+    end
+    read_data = seen_prdata;
+    result = seen_pslverr ? APB_ERROR : APB_OKAY;
+    apb_end_time = $realtime;
+    apb_busy = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    if (result == APB_ERROR && !write && read_data !== 32'h0)
+      fail($sformatf("APB read of 0x%04h ended with pslverr but returned %h instead of zero", address, read_data));
+    if (result == APB_OKAY && core_refuses_apb($realtime))
+      fail($sformatf("APB %s of 0x%04h completed with OKAY while the core was in reset, clearing or in BIST",
+                     write ? "write" : "read", address));
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, output apb_result_t result);
+    logic [31:0] ignored;
+    apb_transfer(1'b1, address, data, ignored, result);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output apb_result_t result);
+    apb_transfer(1'b0, address, 32'h0, data, result);
+  endtask
+
+  function automatic string result_name(input apb_result_t result);
+    case (result)
+      APB_OKAY:  return "OKAY";
+      APB_ERROR: return "pslverr";
+      default:   return "aborted";
+    endcase
+  endfunction
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input apb_result_t want, input string what);
+    apb_result_t result;
+    apb_write(address, data, result);
+    if (result != want)
+      fail($sformatf("%s: write of %h to 0x%04h gave %s, expected %s", what, data, address, result_name(result), result_name(want)));
+  endtask
+
+  task automatic read_ok(input logic [15:0] address, output logic [31:0] data, input string what);
+    apb_result_t result;
+    apb_read(address, data, result);
+    if (result != APB_OKAY)
+      fail($sformatf("%s: read of 0x%04h gave %s", what, address, result_name(result)));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    read_ok(address, data, what);
+    if (data !== want)
+      fail($sformatf("%s: read of 0x%04h gave %h, expected %h", what, address, data, want));
+  endtask
+
+  task automatic read_refused(input logic [15:0] address, input string what);
+    logic [31:0] data;
+    apb_result_t result;
+    apb_read(address, data, result);
+    if (result != APB_ERROR)
+      fail($sformatf("%s: read of 0x%04h gave %s, expected pslverr", what, address, result_name(result)));
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    logic [31:0] data;
+    apb_result_t result;
+    int tries;
+    activity = $sformatf("waiting for the ready flag (%s)", what);
+    tries = 0;
+    forever begin
+      apb_read(ADDR_STATUS, data, result);
+      if (result == APB_OKAY)
+        break;
+      tries++;
+      if (tries > 4000)
+        fail($sformatf("%s: the APB kept answering pslverr for %0d accesses", what, tries));
+    end
+    if (data[0] !== 1'b1)
+      fail($sformatf("%s: STATUS read succeeded but core_ready is 0 (%h)", what, data));
+    read_expect(ADDR_ID, ID_VALUE, $sformatf("%s, the access after the first one to succeed", what));
+  endtask
+
+  // After presetn the ready flag passes its synchronizer again, so a few accesses may be refused.
+  // The first access must start in the first pclk cycle after presetn and must not hang.
+  task automatic first_accesses_after_apb_reset(input string what);
+    logic [31:0] data;
+    apb_result_t result;
+    int tries;
+    tries = 0;
+    forever begin
+      apb_read(ADDR_ID, data, result);
+      if (result == APB_OKAY)
+        break;
+      tries++;
+      if (tries > 8)
+        fail($sformatf("%s: %0d accesses refused after presetn with the core ready", what, tries));
+    end
+    if (data !== ID_VALUE)
+      fail($sformatf("%s: ID reads %h after presetn", what, data));
+  endtask
+
+  // Gain table
+  function automatic logic [15:0] gain_address(input int mode, input int word);
+    return 16'h8000 + 16'(16 * mode + 4 * word);
+  endfunction
+
+  function automatic logic [31:0] record_word(input logic [127:0] record, input int word);
+    return record[32*word +: 32];
+  endfunction
+
+  task automatic clear_gain_model();
+    for (int m = 0; m < MODES; m++)
+      gain_model[m] = '0;
+  endtask
+
+  task automatic write_gain_record(input int mode, input logic [127:0] record, input string what);
+    for (int w = 0; w < 4; w++)
+      write_expect(gain_address(mode, w), record_word(record, w), APB_OKAY, $sformatf("%s, mode %0d word %0d", what, mode, w));
+    gain_model[mode] = record;
+  endtask
+
+  task automatic read_gain_record(input int mode, output logic [127:0] record, input string what);
+    logic [31:0] data;
+    for (int w = 0; w < 4; w++) begin
+      read_ok(gain_address(mode, w), data, $sformatf("%s, mode %0d word %0d", what, mode, w));
+      record[32*w +: 32] = data;
+    end
+  endtask
+
+  task automatic check_gain_record(input int mode, input logic [127:0] want, input string what);
+    logic [127:0] record;
+    read_gain_record(mode, record, what);
+    if (record !== want)
+      fail($sformatf("%s: mode %0d reads back %h, expected %h", what, mode, record, want));
+  endtask
+
+  // Writes every record of table 0 (gains_a) or 1 (gains_b) that differs from what the design holds
+  task automatic load_gain_table(input int table_index, input string what);
+    logic [127:0] record;
+    int written;
+    activity = $sformatf("loading gains (%s)", what);
+    written = 0;
+    for (int m = 0; m < MODES; m++) begin
+      record = (table_index == 0) ? gains_a[m] : gains_b[m];
+      if (record !== gain_model[m]) begin
+        write_gain_record(m, record, what);
+        written++;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      int m;
+      m = (i < 4) ? (i == 0 ? 0 : i == 1 ? 1023 : i == 2 ? 1024 : 2047) : random_below(MODES);
+      check_gain_record(m, gain_model[m], $sformatf("read-back after loading %s", what));
+    end
+    $display("gains %s: %0d records written, done at %0.1f ns", what, written, $realtime);
+  endtask
+
+  task automatic check_whole_gain_table(input string what);
+    activity = $sformatf("reading the whole gain table (%s)", what);
+    for (int m = 0; m < MODES; m++)
+      check_gain_record(m, gain_model[m], what);
+  endtask
+
+  // Resets
+  task automatic pulse_core_reset(input string what);
+    activity = what;
+    flush_expected();
+    frames_since_reset = 0;
+    rst_n = 1'b0;
+    #(RESET_CYCLES * clk_period_ns);
+    rst_n = 1'b1;
+    clear_gain_model();
+  endtask
+
+  task automatic pulse_apb_reset(input string what);
+    activity = what;
+    presetn = 1'b0;
+    #(PRESET_PCLK_CYCLES * PCLK_PERIOD_NS);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets asserted at the same moment, each released after its own minimum length
+  task automatic pulse_both_resets(input string what);
+    activity = what;
+    flush_expected();
+    frames_since_reset = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_CYCLES * clk_period_ns);
+    rst_n = 1'b1;
+    #(PRESET_PCLK_CYCLES * PCLK_PERIOD_NS - RESET_CYCLES * clk_period_ns);
+    presetn = 1'b1;
+    clear_gain_model();
+  endtask
+
+  // A time inside a clk cycle, away from both edges
+  task automatic wait_inside_clk_cycle();
+    wait_clk_drive();
+    #(clk_period_ns * (0.1 + 0.5 * random_below(1000) / 1000.0));
+  endtask
+
+  task automatic power_on_reset();
+    activity = "power-on reset";
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    monitors_on = 1'b1;
+    repeat (4) @(pclk_drive);
+    #(PCLK_PERIOD_NS * 0.1);
+    presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    clear_gain_model();
+    wait_core_ready("power-on reset");
+  endtask
+
+  // Common checks
+  task automatic wait_frames_done(input string what);
+    activity = what;
+    while (expect_a.size() != 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic check_status(input logic [3:0] want, input string what);
+    logic [31:0] data;
+    read_ok(ADDR_STATUS, data, what);
+    if (data[3:0] !== want)
+      fail($sformatf("%s: STATUS[3:0] is %b, expected %b", what, data[3:0], want));
+  endtask
+
+  task automatic check_registers_after_reset(input string what);
+    read_expect(ADDR_ID, ID_VALUE, what);
+    check_status(4'b0001, what);
+    read_expect(ADDR_FRAMES, 32'h0, what);
+    read_expect(ADDR_SATURATION, 32'h0, what);
+    read_expect(ADDR_FRAMING, 32'h0, what);
+  endtask
+
+  task automatic check_latency_register(input longint measured, input string what);
+    logic [31:0] data;
+    longint difference;
+    read_ok(ADDR_LATENCY, data, what);
+    difference = longint'(data) - measured;
+    if (difference > 8 || difference < -8)
+      fail($sformatf("%s: LATENCY reads %0d cycles, the bench measured %0d", what, data, measured));
+  endtask
+
+  function automatic longint last_frame_latency();
+    return out_last_cycle[out_last_cycle.size() - 1] - last_in_cycle;
+  endfunction
+
+  // Sends a frame and checks that STATUS shows the frame held or the engine busy right after it
+  task automatic send_frame_and_check_busy(input int slot, input string what);
+    logic [31:0] data;
+    send_frame(slot);
+    read_ok(ADDR_STATUS, data, what);
+    if (data[2:1] == 2'b00)
+      fail($sformatf("%s: STATUS shows neither frame_ready nor engine_busy after the last input beat (%h)", what, data));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // smoke
+
+  task automatic test_smoke();
+    watchdog_cycles = 700_000;
+    load_stimulus("smoke", 0, 0);
+    load_expected("smoke", "00", 0);
+    load_gain_file("smoke", "gains.hex", 0);
+    power_on_reset();
+    check_registers_after_reset("after reset");
+    load_gain_table(0, "smoke gains");
+
+    activity = "smoke frame";
+    expect_frame(0);
+    send_frame_and_check_busy(0, "smoke frame");
+    repeat (5000) @(posedge clk);
+    check_status(4'b0011, "smoke frame in the engine");
+    wait_frames_done("smoke frame output");
+
+    check_status(4'b0001, "after the smoke frame");
+    read_expect(ADDR_FRAMES, 32'd1, "after the smoke frame");
+    check_latency_register(last_frame_latency(), "after the smoke frame");
+    $display("smoke frame: latency %0d cycles", last_frame_latency());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // workload
+
+  task automatic test_workload();
+    longint latency;
+    longint start_cycle;
+    latency = 0;
+    watchdog_cycles = 900_000;
+    for (int f = 0; f < 3; f++) begin
+      load_stimulus("workload", f, f);
+      load_expected("workload", $sformatf("%02d", f), f);
+    end
+    load_gain_file("workload", "gains.hex", 0);
+    power_on_reset();
+    load_gain_table(0, "workload gains");
+
+    wait_clk_drive();
+    start_cycle = cycle;
+    for (int f = 0; f < 3; f++) begin
+      activity = $sformatf("workload frame %0d", f);
+      while (cycle < start_cycle + 68_000 * f)
+        @(posedge clk);
+      expect_frame(f);
+      send_frame(f);
+    end
+    wait_frames_done("workload output");
+
+    for (int f = 0; f < 3; f++) begin
+      longint frame_latency;
+      frame_latency = out_last_cycle[f] - good_in_last_cycle[f];
+      $display("workload frame %0d: first input beat at cycle %0d, latency %0d cycles", f, good_in_first_cycle[f], frame_latency);
+      if (frame_latency > latency)
+        latency = frame_latency;
+    end
+    read_expect(ADDR_FRAMES, 32'd3, "after the workload");
+    check_latency_register(out_last_cycle[2] - good_in_last_cycle[2], "after the workload");
+    check_status(4'b0001, "after the workload");
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE busy_start_ns %0d", longint'($floor(good_in_last_time[2])));
+    $display("FIGURE busy_end_ns %0d", longint'($ceil(out_last_time[2])));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // saturated
+
+  task automatic test_saturated();
+    localparam int FRAMES = 4;
+    longint interval;
+    longint previous;
+    watchdog_cycles = 800_000;
+    load_stimulus("smoke", 0, 0);
+    load_expected("smoke", "00", 0);
+    load_gain_file("smoke", "gains.hex", 0);
+    require_unity_gains("smoke");
+    power_on_reset();
+    load_gain_table(0, "smoke gains");
+
+    for (int f = 0; f < FRAMES; f++)
+      expect_frame(0);
+    for (int f = 0; f < FRAMES; f++) begin
+      activity = $sformatf("saturated frame %0d", f);
+      send_frame(0);
+    end
+    wait_frames_done("saturated output");
+
+    interval = 0;
+    for (int f = 1; f < FRAMES; f++) begin
+      interval = good_in_first_cycle[f] - good_in_first_cycle[f-1];
+      $display("saturated frames %0d to %0d: %0d cycles between first input beats", f - 1, f, interval);
+    end
+    previous = good_in_first_cycle[FRAMES-2] - good_in_first_cycle[FRAMES-3];
+    if (interval - previous > 64 || previous - interval > 64)
+      fail($sformatf("frame interval not steady: %0d then %0d cycles", previous, interval));
+    read_expect(ADDR_FRAMES, FRAMES, "after the saturated frames");
+    $display("FIGURE frame_interval_cycles %0d", interval);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // backpressure
+
+  task automatic test_backpressure();
+    watchdog_cycles = 700_000;
+    load_stimulus("smoke", 0, 0);
+    load_expected("smoke", "00", 0);
+    load_gain_file("smoke", "gains.hex", 0);
+    require_unity_gains("smoke");
+    power_on_reset();
+    load_gain_table(0, "smoke gains");
+
+    in_gap_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 55;
+    expect_frame(0);
+    expect_frame(0);
+    fork
+      begin
+        activity = "backpressure frames";
+        send_frame(0);
+        send_frame(0);
+      end
+      begin
+        int stall_beat;
+        stall_beat = 300 + random_below(200);
+        wait (frames_out == 0 && out_beat >= stall_beat);
+        ready_stall = 1'b1;
+        repeat (5000) @(posedge clk);
+        ready_stall = 1'b0;
+      end
+    join
+    wait_frames_done("backpressure output");
+    read_expect(ADDR_FRAMES, 32'd2, "after the backpressure frames");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // framing
+
+  task automatic check_framing_counts(input int early, input int missing, input string what);
+    logic [31:0] data;
+    repeat (8) @(posedge clk);
+    read_ok(ADDR_FRAMING, data, what);
+    if (data[15:0] != early || data[31:16] != missing)
+      fail($sformatf("%s: FRAMING shows %0d early and %0d missing in_last, expected %0d and %0d",
+                     what, data[15:0], data[31:16], early, missing));
+  endtask
+
+  task automatic test_framing();
+    bit completed;
+    int cut_at;
+    watchdog_cycles = 700_000;
+    load_stimulus("smoke", 0, 0);
+    load_expected("smoke", "00", 0);
+    load_gain_file("smoke", "gains.hex", 0);
+    power_on_reset();
+
+    // rst_n alone after 500 beats while the source goes on with the same frame
+    activity = "frame cut by rst_n after 500 beats";
+    fork
+      send_beats(0, 0, BEATS, BEATS - 1, completed);
+      begin
+        wait (in_beats_sent == 500);
+        #(clk_period_ns * 0.4);
+        pulse_core_reset("rst_n pulse in the middle of a frame");
+      end
+    join
+    wait_core_ready("after rst_n in the middle of a frame");
+    check_framing_counts(1, 0, "the 524 beats that followed the reset");
+
+    load_gain_table(0, "smoke gains");
+
+    // early in_last
+    activity = "frame with early in_last";
+    send_beats(0, 0, 700, 699, completed);
+    check_framing_counts(2, 0, "frame with in_last on beat 699");
+
+    // missing in_last on beat 1,023, then 100 beats up to an in_last
+    activity = "frame without in_last";
+    send_beats(0, 0, BEATS + 100, BEATS + 99, completed);
+    check_framing_counts(2, 1, "frame without in_last on beat 1023");
+
+    // good frame straight after
+    activity = "good frame after the framing errors";
+    expect_frame(0);
+    send_frame(0);
+    wait_frames_done("good frame after the framing errors");
+    read_expect(ADDR_FRAMES, 32'd1, "after the good frame");
+    check_framing_counts(2, 1, "after the good frame");
+
+    write_expect(ADDR_FRAMING, 32'hFFFF_FFFF, APB_OKAY, "clearing FRAMING");
+    read_expect(ADDR_FRAMING, 32'h0, "FRAMING after a write");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // apb
+
+  task automatic test_apb();
+    logic [127:0] record;
+    logic [127:0] other;
+    logic [31:0] data;
+    int modes [4] = '{0, 1023, 1024, 2047};
+    logic [15:0] unmapped [10] = '{16'h0018, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h1000,
+                                   16'h4000, 16'h7000, 16'h7FF0, 16'h7FFC};
+    logic [15:0] unaligned [10] = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h000D, 16'h8001,
+                                    16'h8002, 16'h800F, 16'hC00B, 16'hFFFF};
+    watchdog_cycles = 700_000;
+    load_stimulus("apbmodes", 0, 0);
+    load_expected("apbmodes", "00", 0);
+    load_gain_file("apbmodes", "gains.hex", 0);
+    power_on_reset();
+    activity = "register checks";
+    check_registers_after_reset("after reset");
+    read_ok(ADDR_LATENCY, data, "LATENCY after reset");
+
+    // read-only registers
+    write_expect(ADDR_ID, 32'h0, APB_ERROR, "write to ID");
+    write_expect(ADDR_STATUS, 32'hFFFF_FFFF, APB_ERROR, "write to STATUS");
+    write_expect(ADDR_FRAMES, 32'h1234_5678, APB_ERROR, "write to FRAMES");
+    write_expect(ADDR_LATENCY, 32'h1234_5678, APB_ERROR, "write to LATENCY");
+    read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    read_expect(ADDR_FRAMES, 32'h0, "FRAMES after a write");
+
+    // writable counters clear on any write
+    write_expect(ADDR_SATURATION, 32'hFFFF_FFFF, APB_OKAY, "write to SATURATION");
+    read_expect(ADDR_SATURATION, 32'h0, "SATURATION after a write");
+    write_expect(ADDR_FRAMING, 32'h0001_0001, APB_OKAY, "write to FRAMING");
+    read_expect(ADDR_FRAMING, 32'h0, "FRAMING after a write");
+
+    // unmapped and unaligned addresses
+    foreach (unmapped[i]) begin
+      read_refused(unmapped[i], "unmapped address");
+      write_expect(unmapped[i], 32'hA5A5_5A5A, APB_ERROR, "unmapped address");
+    end
+    foreach (unaligned[i]) begin
+      read_refused(unaligned[i], "unaligned address");
+      write_expect(unaligned[i], 32'hA5A5_5A5A, APB_ERROR, "unaligned address");
+    end
+    read_expect(ADDR_ID, ID_VALUE, "ID after the refused accesses");
+
+    // gain records at both ends of both macro pairs
+    activity = "gain records of modes 0, 1023, 1024, 2047";
+    foreach (modes[i])
+      write_gain_record(modes[i], gains_a[modes[i]], "apbmodes record");
+    foreach (modes[i])
+      check_gain_record(modes[i], gains_a[modes[i]], "record read-back");
+    check_gain_record(1, 128'h0, "neighbour of mode 0");
+    check_gain_record(1022, 128'h0, "neighbour of mode 1023");
+    check_gain_record(1025, 128'h0, "neighbour of mode 1024");
+    check_gain_record(2046, 128'h0, "neighbour of mode 2047");
+    check_gain_record(511, 128'h0, "mode 511");
+    check_gain_record(1535, 128'h0, "mode 1535");
+    check_registers_after_reset("registers after the gain writes");
+
+    // an unaligned gain write commits nothing
+    for (int w = 0; w < 3; w++)
+      write_expect(gain_address(9, w), 32'h1111_1111 * (w + 1), APB_OKAY, "words 0 to 2 of mode 9");
+    write_expect(gain_address(9, 3) + 16'd1, 32'h4444_4444, APB_ERROR, "unaligned word 3 of mode 9");
+    check_gain_record(9, 128'h0, "mode 9 after an unaligned word 3");
+
+    // a lone word 3 after a whole record of another mode
+    activity = "lone word 3";
+    record = random_record();
+    write_gain_record(2047, record, "new record of mode 2047");
+    write_expect(gain_address(5, 3), 32'h7654_3210, APB_ERROR, "lone word 3 of mode 5");
+    check_gain_record(5, 128'h0, "mode 5 after a lone word 3");
+    check_gain_record(2047, record, "mode 2047 after a lone word 3 of mode 5");
+
+    // words 0 to 2 of one mode, word 3 of another
+    for (int w = 0; w < 3; w++)
+      write_expect(gain_address(2047, w), ~record_word(record, w), APB_OKAY, "words 0 to 2 of mode 2047");
+    write_expect(gain_address(5, 3), 32'h7654_3210, APB_ERROR, "word 3 of mode 5 after words of mode 2047");
+    write_expect(gain_address(2047, 3), ~record_word(record, 3), APB_ERROR, "word 3 of mode 2047 after a refused commit");
+    check_gain_record(5, 128'h0, "mode 5");
+    check_gain_record(2047, record, "mode 2047");
+
+    // interleaved words of two records
+    activity = "interleaved records";
+    record = random_record();
+    other = random_record();
+    for (int w = 0; w < 3; w++) begin
+      write_expect(gain_address(100, w), record_word(record, w), APB_OKAY, "interleaved word of mode 100");
+      write_expect(gain_address(1500, w), record_word(other, w), APB_OKAY, "interleaved word of mode 1500");
+    end
+    write_expect(gain_address(100, 3), record_word(record, 3), APB_ERROR, "word 3 of interleaved mode 100");
+    write_expect(gain_address(1500, 3), record_word(other, 3), APB_ERROR, "word 3 of interleaved mode 1500");
+    check_gain_record(100, 128'h0, "interleaved mode 100");
+    check_gain_record(1500, 128'h0, "interleaved mode 1500");
+
+    // words in any order within one mode; a read returns the committed record, not the holding register
+    activity = "record written out of order";
+    record = random_record();
+    write_expect(gain_address(7, 2), record_word(record, 2), APB_OKAY, "mode 7 word 2");
+    write_expect(gain_address(7, 0), record_word(record, 0), APB_OKAY, "mode 7 word 0");
+    check_gain_record(7, 128'h0, "mode 7 with words held but not committed");
+    write_expect(gain_address(7, 1), record_word(record, 1), APB_OKAY, "mode 7 word 1");
+    write_expect(gain_address(7, 3), record_word(record, 3), APB_OKAY, "mode 7 word 3");
+    gain_model[7] = record;
+    check_gain_record(7, record, "mode 7 after an out-of-order record");
+    write_expect(gain_address(7, 3), 32'h0, APB_ERROR, "repeated word 3 of mode 7");
+    check_gain_record(7, record, "mode 7 after a repeated word 3");
+
+    // the whole table, then a frame that depends on mode (63, 31)
+    load_gain_table(0, "apbmodes gains");
+    foreach (modes[i])
+      check_gain_record(modes[i], gains_a[modes[i]], "apbmodes record after the full load");
+    activity = "apbmodes frame";
+    expect_frame(0);
+    send_frame(0);
+    wait_frames_done("apbmodes frame output");
+    read_expect(ADDR_FRAMES, 32'd1, "after the apbmodes frame");
+    check_status(4'b0001, "after the apbmodes frame");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // reload
+
+  function automatic int number_after(input string line, input string key);
+    int position;
+    int value;
+    bit found;
+    position = -1;
+    for (int i = 0; i + key.len() <= line.len(); i++)
+      if (line.substr(i, i + key.len() - 1) == key) begin
+        position = i + key.len();
+        break;
+      end
+    if (position < 0)
+      return -1;
+    value = 0;
+    found = 1'b0;
+    for (int i = position; i < line.len(); i++) begin
+      byte character;
+      character = line.getc(i);
+      if (character >= "0" && character <= "9") begin
+        value = value * 10 + (character - "0");
+        found = 1'b1;
+      end
+      else if (found)
+        break;
+    end
+    return found ? value : -1;
+  endfunction
+
+  function automatic int mode_named_in(input string path);
+    int fd;
+    string line;
+    int mode;
+    mode = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (mode < 0)
+        mode = number_after(line, "mode");
+    end
+    $fclose(fd);
+    return mode;
+  endfunction
+
+  task automatic test_reload();
+    int mode;
+    int differing;
+    int named;
+    logic [31:0] data;
+    int choice;
+    watchdog_cycles = 900_000;
+    for (int f = 0; f < 3; f++)
+      load_stimulus("reload", f, f);
+    load_expected("reload", "00", 0);
+    load_expected("reload", "01_a", 1);
+    load_expected("reload", "01_b", 2);
+    load_expected("reload", "02_a", 3);
+    load_expected("reload", "02_b", 4);
+    load_gain_file("reload", "gains.hex", 0);
+    load_gain_file("reload", "gains_b.hex", 1);
+
+    // the mode whose record changes
+    mode = -1;
+    differing = 0;
+    for (int m = 0; m < MODES; m++)
+      if (gains_a[m] !== gains_b[m]) begin
+        mode = m;
+        differing++;
+      end
+    if (differing != 1)
+      fail($sformatf("reload gains_b.hex differs from gains.hex in %0d records, expected one", differing));
+    named = mode_named_in("tests/cases/reload/case.txt");
+    if (named >= 0 && named != mode)
+      fail($sformatf("reload case.txt names mode %0d but the gain files differ in mode %0d", named, mode));
+    $display("reload: record of mode %0d is rewritten during frame 01", mode);
+
+    power_on_reset();
+    load_gain_table(0, "reload gains A");
+
+    activity = "reload frame 00";
+    expect_frame(0);
+    send_frame(0);
+    wait_frames_done("reload frame 00 output");
+
+    // rewrite while the engine runs, aimed near the predictor's slot of that mode
+    activity = "reload frame 01 with the record rewritten";
+    expect_either_frame(1, 2);
+    send_frame(1);
+    repeat (12 * 1024 + 4 * mode) @(posedge clk);
+    read_ok(ADDR_STATUS, data, "before the rewrite");
+    if (data[1] !== 1'b1)
+      fail("the engine is not busy when the record is rewritten");
+    write_gain_record(mode, gains_b[mode], "record B");
+    read_ok(ADDR_STATUS, data, "after the rewrite");
+    if (data[1] !== 1'b1)
+      fail("the engine finished before the rewrite was complete");
+    wait_frames_done("reload frame 01 output");
+
+    activity = "reload frame 02";
+    expect_either_frame(3, 4);
+    send_frame(2);
+    wait_frames_done("reload frame 02 output");
+    check_gain_record(mode, gains_b[mode], "rewritten record");
+
+    choice = out_choice[1] & out_choice[2];
+    if (choice == 0)
+      fail($sformatf("frame 01 matched %s but frame 02 matched %s",
+                     out_choice[1] == 1 ? "the old record" : out_choice[1] == 2 ? "the new record" : "both",
+                     out_choice[2] == 1 ? "the old record" : out_choice[2] == 2 ? "the new record" : "both"));
+    $display("reload: frame 01 ran with the %s record", choice == 1 ? "old" : choice == 2 ? "new" : "old or new (same output)");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+
+  // Random reads in the background; an OKAY read of ID must carry its value
+  task automatic random_apb_reads();
+    logic [31:0] data;
+    apb_result_t result;
+    logic [15:0] address;
+    while (!traffic_stop) begin
+      address = 16'(4 * random_below(6));
+      apb_read(address, data, result);
+      if (result == APB_OKAY && address == ADDR_ID && data !== ID_VALUE)
+        fail($sformatf("background read of ID returned %h", data));
+      repeat (random_below(3)) @(pclk_drive);
+    end
+  endtask
+
+  // Gives up the frame being offered and offers a new one at once, so that its first beat
+  // meets the first cycle in which in_ready can rise after a reset
+  task automatic restart_frame(input int slot);
+    in_abort = 1'b1;
+    wait (!sender_busy);
+    in_abort = 1'b0;
+    send_frame_in_background(slot);
+  endtask
+
+  task automatic test_resets();
+    localparam int DATA = 0;
+    localparam int ZERO = 1;
+    localparam int SMOKE = 2;
+    logic [127:0] record;
+    logic [127:0] seen;
+    logic [31:0] data;
+    apb_result_t result;
+    int mode;
+    int threshold;
+    int written [8];
+    watchdog_cycles = 1_200_000;
+    load_stimulus("workload", 0, DATA);
+    load_stimulus("zero", 0, ZERO);
+    load_expected("zero", "00", ZERO);
+    load_stimulus("smoke", 0, SMOKE);
+    load_expected("smoke", "00", SMOKE);
+    load_gain_file("smoke", "gains.hex", 0);
+    power_on_reset();
+
+    // random start state: records, counters and a frame partly in
+    activity = "random traffic before rst_n";
+    foreach (written[i]) begin
+      written[i] = random_below(MODES);
+      write_gain_record(written[i], random_record(), "random record");
+    end
+    if (random_below(2) == 1)
+      write_expect(ADDR_FRAMING, random_word(), APB_OKAY, "random FRAMING write");
+    in_gap_percent = random_below(40);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30 + random_below(70);
+
+    // rst_n alone while a frame comes in and the APB is busy
+    traffic_stop = 1'b0;
+    fork
+      random_apb_reads();
+      begin
+        threshold = 100 + random_below(800);
+        send_frame_in_background(DATA);
+        wait (in_beats_sent >= threshold);
+        wait_inside_clk_cycle();
+        pulse_core_reset("rst_n alone during the input of a frame");
+        expect_frame(ZERO);
+        restart_frame(DATA);
+        traffic_stop = 1'b1;
+      end
+    join
+    wait_core_ready("after rst_n during input");
+    foreach (written[i])
+      check_gain_record(written[i], 128'h0, "random record after rst_n");
+    check_registers_after_reset("registers after rst_n during input");
+    wait_frames_done("frame offered through rst_n during input");
+
+    // rst_n alone while a frame goes out and the next comes in
+    activity = "rst_n alone during output";
+    expect_frame(ZERO);
+    send_frame(DATA);
+    send_frame_in_background(DATA);
+    threshold = 50 + random_below(900);
+    wait (out_beat >= threshold);
+    wait_inside_clk_cycle();
+    pulse_core_reset("rst_n alone during the output of a frame");
+    expect_frame(ZERO);
+    restart_frame(DATA);
+    wait_core_ready("after rst_n during output");
+    wait_frames_done("frame offered through rst_n during output");
+    read_expect(ADDR_FRAMES, 32'd1, "FRAMES after rst_n during output");
+
+    // presetn alone in the last word of a record while a frame goes through; the record has
+    // R1 = R2 = 0, so it cannot change the frame's all-zero commands
+    activity = "presetn alone during a gain write";
+    expect_frame(ZERO);
+    send_frame_in_background(DATA);
+    mode = random_below(MODES);
+    record = random_record();
+    record[127:64] = 64'h0;
+    record[31:0] = record[31:0] | 32'h1;
+    for (int w = 0; w < 3; w++)
+      write_expect(gain_address(mode, w), record_word(record, w), APB_OKAY, "record cut by presetn");
+    fork
+      apb_write(gain_address(mode, 3), record_word(record, 3), result);
+      begin
+        #(PCLK_PERIOD_NS * (0.2 + random_below(1000) * 0.005));
+        pulse_apb_reset("presetn alone during a gain write");
+      end
+    join
+    first_accesses_after_apb_reset("presetn alone during a gain write");
+    read_gain_record(mode, seen, "record cut by presetn");
+    if (seen !== record && seen !== gain_model[mode])
+      fail($sformatf("the write cut by presetn left mode %0d as %h, neither the old %h nor the new %h",
+                     mode, seen, gain_model[mode], record));
+    gain_model[mode] = seen;
+    wait_frames_done("frame during presetn");
+
+    // both resets together, with both ports busy
+    activity = "both resets together";
+    expect_frame(ZERO);
+    send_frame(DATA);
+    traffic_stop = 1'b0;
+    fork
+      random_apb_reads();
+      begin
+        threshold = 10 + random_below(1000);
+        wait (out_beat >= threshold);
+        threshold = 1 + random_below(1000);
+        send_frame_in_background(DATA);
+        wait (in_beats_sent >= threshold || out_beat == 0);
+        wait_inside_clk_cycle();
+        traffic_stop = 1'b1;
+        pulse_both_resets("both resets together");
+        expect_frame(ZERO);
+        restart_frame(DATA);
+
+        // the access cut by presetn ends at the first pclk edge after it; the next one starts there
+        wait (!apb_busy);
+        apb_read(ADDR_STATUS, data, result);
+        if (result != APB_ERROR)
+          fail($sformatf("the access in the first pclk cycle after both resets gave %s, expected pslverr during the clear",
+                         result_name(result)));
+      end
+    join
+    wait_core_ready("after both resets");
+    for (int i = 0; i < 4; i++)
+      read_expect(ADDR_ID, ID_VALUE, "accesses after the ready flag rose");
+    wait_frames_done("frame offered through both resets");
+
+    // a correct frame with gains reloaded
+    in_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    load_gain_table(0, "smoke gains after the resets");
+    activity = "smoke frame after the resets";
+    expect_frame(SMOKE);
+    send_frame(SMOKE);
+    wait_frames_done("smoke frame after the resets");
+    read_expect(ADDR_FRAMES, frames_since_reset, "FRAMES after the resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // cdc
+
+  task automatic test_cdc();
+    localparam int POSITIONS = 12;
+    real write_time;
+    real read_time;
+    logic [127:0] record;
+    logic [127:0] probe;
+    logic [127:0] seen;
+    logic [127:0] old_record;
+    logic [31:0] data;
+    apb_result_t result;
+    int mode;
+    int probe_mode;
+    int case_index;
+    watchdog_cycles = 1_500_000;
+    power_on_reset();
+
+    // undisturbed access times
+    probe_mode = 1;
+    probe = random_record();
+    for (int w = 0; w < 3; w++)
+      write_expect(gain_address(probe_mode, w), record_word(probe, w), APB_OKAY, "timing probe");
+    write_expect(gain_address(probe_mode, 3), record_word(probe, 3), APB_OKAY, "timing probe");
+    gain_model[probe_mode] = probe;
+    write_time = apb_end_time - apb_start_time;
+    read_expect(ADDR_ID, ID_VALUE, "timing probe");
+    read_time = apb_end_time - apb_start_time;
+    $display("cdc: an undisturbed write takes %0.1f ns and a read %0.1f ns", write_time, read_time);
+
+    case_index = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      bit core;
+      bit write;
+      core = (kind < 2);
+      write = (kind % 2 == 0);
+      for (int position = 0; position < POSITIONS; position++) begin
+        real offset;
+        string what;
+        what = $sformatf("%s alone at position %0d of an APB %s", core ? "rst_n" : "presetn", position, write ? "write" : "read");
+        activity = what;
+        offset = (position + random_below(1000) / 1000.0) * ((write ? write_time : read_time) + PCLK_PERIOD_NS) / POSITIONS;
+        mode = (2 + 173 * case_index) % MODES;
+        case_index++;
+        old_record = gain_model[mode];
+        record = random_record();
+        if (write)
+          for (int w = 0; w < 3; w++)
+            write_expect(gain_address(mode, w), record_word(record, w), APB_OKAY, what);
+        fork
+          begin
+            if (write)
+              apb_write(gain_address(mode, 3), record_word(record, 3), result);
+            else
+              apb_read(ADDR_ID, data, result);
+          end
+          begin
+            #(offset + 0.001);
+            if (core)
+              pulse_core_reset(what);
+            else
+              pulse_apb_reset(what);
+          end
+        join
+        if (!write && result == APB_OKAY && data !== ID_VALUE)
+          fail($sformatf("%s: the read of ID returned %h", what, data));
+
+        if (core) begin
+          wait_core_ready(what);
+          check_gain_record(mode, 128'h0, $sformatf("%s, record after the clear", what));
+        end
+        else begin
+          first_accesses_after_apb_reset(what);
+          if (write) begin
+            read_gain_record(mode, seen, what);
+            if (result == APB_OKAY && seen !== record)
+              fail($sformatf("%s: the write completed but mode %0d reads %h, expected %h", what, mode, seen, record));
+            if (seen !== record && seen !== old_record)
+              fail($sformatf("%s: mode %0d reads %h, neither the old %h nor the new %h", what, mode, seen, old_record, record));
+            gain_model[mode] = seen;
+          end
+        end
+
+        // later accesses are neither replayed nor stale
+        check_gain_record(probe_mode, gain_model[probe_mode], $sformatf("%s, probe record", what));
+        probe = random_record();
+        write_gain_record(probe_mode, probe, $sformatf("%s, new probe record", what));
+        check_gain_record(probe_mode, probe, $sformatf("%s, new probe record", what));
+        read_expect(ADDR_ID, ID_VALUE, $sformatf("%s, ID", what));
+      end
+    end
+    check_whole_gain_table("gain table after the presetn cases");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // bist
+
+  task automatic wait_bist_done(input string what);
+    activity = what;
+    while (seen_bist_done !== 1'b1) begin
+      @(posedge clk);
+      if (seen_bist_fail === 1'b1)
+        fail($sformatf("%s: bist_fail rose", what));
+    end
+    if (seen_bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_fail is %b when bist_done rises", what, seen_bist_fail));
+  endtask
+
+  task automatic leave_bist(input string what);
+    activity = what;
+    wait_inside_clk_cycle();
+    bist_en = 1'b0;
+    refuse_until = $realtime + CLEAR_CYCLES * clk_period_ns;
+    repeat (16) @(posedge clk);
+    if (seen_bist_done !== 1'b0 || seen_bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done and bist_fail stay %b%b after bist_en fell", what, seen_bist_done, seen_bist_fail));
+  endtask
+
+  task automatic test_bist();
+    localparam int ZERO = 0;
+    localparam int RECORDS = 64;
+    logic [127:0] record;
+    logic [31:0] data;
+    apb_result_t result;
+    apb_result_t results [4];
+    int attempt_modes [RECORDS];
+    bit landed [RECORDS];
+    int attempts;
+    bit ready_seen;
+    int first_landed;
+    longint bist_done_cycle;
+    watchdog_cycles = 900_000;
+    load_stimulus("zero", 0, ZERO);
+    load_expected("zero", "00", ZERO);
+    power_on_reset();
+
+    // BIST entered while idle, a frame offered during it
+    activity = "BIST while idle";
+    wait_inside_clk_cycle();
+    bist_en = 1'b1;
+    bist_rise_cycle = cycle;
+    refuse_from = $realtime + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
+    repeat (8) @(posedge clk);
+    expect_frame(ZERO);
+    send_frame_in_background(ZERO);
+    repeat (40) @(posedge clk);
+    for (int w = 0; w < 4; w++)
+      write_expect(gain_address(300, w), 32'h1234_5678, APB_ERROR, "gain write during BIST");
+    read_refused(ADDR_STATUS, "STATUS during BIST");
+    wait_bist_done("BIST while idle");
+    if (in_beats_sent != 0)
+      fail("an input beat was taken during BIST");
+    repeat (100) @(posedge clk);
+    if (seen_bist_fail !== 1'b0 || seen_bist_done !== 1'b1)
+      fail("bist_done or bist_fail changed while bist_en stayed high");
+    leave_bist("leaving BIST");
+    wait_core_ready("after BIST");
+    check_gain_record(300, 128'h0, "gain record refused during BIST");
+    wait_frames_done("frame after BIST with no gains");
+    read_expect(ADDR_FRAMES, 32'd1, "FRAMES after the frame that waited for BIST");
+
+    // BIST requested while a frame is in the engine
+    activity = "BIST requested during a frame";
+    expect_frame(ZERO);
+    send_frame(ZERO);
+    repeat (200) @(posedge clk);
+    wait_inside_clk_cycle();
+    bist_en = 1'b1;
+    bist_rise_cycle = cycle;
+    refuse_from = 1.0e15;
+    wait_bist_done("BIST requested during a frame");
+    bist_done_cycle = cycle;
+    refuse_from = $realtime + 5 * PCLK_PERIOD_NS;
+    if (expect_a.size() != 0)
+      fail("BIST finished before the frame in the engine came out");
+    if (bist_done_cycle - out_last_cycle[out_last_cycle.size() - 1] < 2 * 10 * CLEAR_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after the frame ended, too soon for March C- with two backgrounds",
+                     bist_done_cycle - out_last_cycle[out_last_cycle.size() - 1]));
+    $display("bist: March done %0d cycles after the last output beat", bist_done_cycle - out_last_cycle[out_last_cycle.size() - 1]);
+
+    // gain writes through the clear after BIST: refused, or landed and kept
+    leave_bist("leaving BIST with gain writes during the clear");
+    activity = "gain writes during the clear after BIST";
+    attempts = 0;
+    ready_seen = 1'b0;
+    while (attempts < RECORDS) begin
+      int ok_words;
+      attempt_modes[attempts] = (97 * attempts + 300) % MODES;
+      record = random_record();
+      ok_words = 0;
+      for (int w = 0; w < 4; w++) begin
+        apb_write(gain_address(attempt_modes[attempts], w), record_word(record, w), results[w]);
+        if (results[w] == APB_OKAY) begin
+          ok_words++;
+          ready_seen = 1'b1;
+        end
+        else if (ready_seen && !(w == 3 && ok_words != 3))
+          fail($sformatf("gain write refused after an earlier one during the same clear was accepted (mode %0d word %0d)",
+                         attempt_modes[attempts], w));
+      end
+      landed[attempts] = (results[3] == APB_OKAY);
+      if (landed[attempts] && ok_words != 4)
+        fail($sformatf("word 3 of mode %0d was accepted though an earlier word was refused", attempt_modes[attempts]));
+      if (landed[attempts])
+        gain_model[attempt_modes[attempts]] = record;
+      attempts++;
+      if (ready_seen && attempts >= 24)
+        break;
+    end
+    if (!ready_seen)
+      fail("no gain write was accepted after the clear following BIST");
+    for (int i = attempts - 1; i >= 0; i--)
+      if (landed[i])
+        first_landed = i;
+    repeat (2 * CLEAR_CYCLES) @(posedge clk);
+    for (int i = 0; i < attempts; i++)
+      check_gain_record(attempt_modes[i], gain_model[attempt_modes[i]],
+                        landed[i] ? "record accepted after BIST, later" : "record refused during the clear");
+    $display("bist: %0d records tried through the clear after BIST, the first accepted was number %0d", attempts, first_landed);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // edges
+
+  task automatic run_case_frames(input string case_name, input int frames);
+    for (int f = 0; f < frames; f++) begin
+      activity = $sformatf("%s frame %0d", case_name, f);
+      expect_frame(f);
+      send_frame(f);
+      wait_frames_done(activity);
+    end
+  endtask
+
+  task automatic test_edges();
+    int frames;
+    logic [31:0] data;
+    watchdog_cycles = 1_200_000;
+    frames = count_frames("edges");
+    if (frames < 4)
+      fail($sformatf("the edges case has %0d frames, expected four", frames));
+    for (int f = 0; f < frames; f++) begin
+      load_stimulus("edges", f, f);
+      load_expected("edges", $sformatf("%02d", f), f);
+    end
+    load_gain_file("edges", "gains.hex", 0);
+    power_on_reset();
+    load_gain_table(0, "edges gains");
+
+    // clipped tip: forward stages saturate
+    run_case_frames("edges", 1);
+    read_ok(ADDR_SATURATION, data, "SATURATION after the clipped tip");
+    if (data == 0)
+      fail("SATURATION is zero after the clipped-tip frame");
+    $display("edges: %0d saturation events in the clipped-tip frame", data);
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
+    read_expect(ADDR_SATURATION, 32'h0, "SATURATION after a write");
+
+    for (int f = 1; f < frames; f++) begin
+      activity = $sformatf("edges frame %0d", f);
+      expect_frame(f);
+      send_frame(f);
+      wait_frames_done(activity);
+    end
+    read_expect(ADDR_FRAMES, frames, "FRAMES after the edges frames");
+
+    // pairs case, from reset
+    frames = count_frames("pairs");
+    if (frames < 1)
+      fail("the pairs case has no frames");
+    for (int f = 0; f < frames; f++) begin
+      load_stimulus("pairs", f, f);
+      load_expected("pairs", $sformatf("%02d", f), f);
+    end
+    load_gain_file("pairs", "gains.hex", 0);
+    wait_inside_clk_cycle();
+    pulse_core_reset("reset before the pairs case");
+    wait_core_ready("reset before the pairs case");
+    check_registers_after_reset("after the reset before the pairs case");
+    load_gain_table(0, "pairs gains");
+    run_case_frames("pairs", frames);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) * 32'h9E37_79B1 ^ 32'h5BD1_E995;
+      if (random_state == 0)
+        random_state = 32'h2545_F491;
+      pclk_phase_ns = 1.0 + random_below(38_000) / 1000.0;
+    end
+    $display("test %s: clk %0.3f ns, pclk %0.1f ns starting at %0.3f ns, seed %0d",
+             test_name, clk_period_ns, PCLK_PERIOD_NS, pclk_phase_ns, seed);
+    clear_gain_model();
+    fork
+      run_clk();
+      run_pclk();
+    join_none
+
+    case (test_name)
+      "smoke":        test_smoke();
+      "workload":     test_workload();
+      "saturated":    test_saturated();
+      "backpressure": test_backpressure();
+      "framing":      test_framing();
+      "apb":          test_apb();
+      "reload":       test_reload();
+      "resets":       test_resets();
+      "cdc":          test_cdc();
+      "bist":         test_bist();
+      "edges":        test_edges();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
