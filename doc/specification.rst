@@ -160,6 +160,12 @@ lanes and 58,630 with one (estimates). With two lanes the engine is idle for abo
 of each frame period at the full rate. The saturated run of the testbench measures the
 interval with frames offered back to back.
 
+The latency limit holds for frames offered at the specified rate or slower, because such
+a frame always finds the engine idle. A frame offered sooner is accepted into IBUF and
+waits there for the engine, so its latency is the remainder of the current frame plus
+its own pass, up to about 66,000 cycles when frames come back to back. The source is
+never stalled longer than one pass of the engine.
+
 Number formats and arithmetic
 -----------------------------
 

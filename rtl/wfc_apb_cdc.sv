@@ -75,8 +75,8 @@ module wfc_apb_cdc (
     .data_out (ready_sync)
   );
 
-  // The req synchronizer resets to 1 for the same reason: the clk side must see the
-  // request line low after its own reset before it takes a request.
+  // The req synchronizer resets to 1 for the same reason, so the clk side takes no
+  // request until it has seen the request line low after its own reset.
   wfc_sync #(.RESET_VALUE(1'b1)) u_sync_req (
     .clk      (clk),
     .rst_n    (rst_n),

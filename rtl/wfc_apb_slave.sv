@@ -1,5 +1,5 @@
 // APB3 slave in the pclk domain. Every access is carried to the register file in the
-// clk domain through the handshake, with pready low until the answer returns; while the
+// clk domain through the handshake, with pready low until the answer returns. While the
 // core is not ready, an access is answered at once with pslverr.
 module wfc_apb_slave (
   input  logic        pclk,

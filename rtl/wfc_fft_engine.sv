@@ -1,5 +1,5 @@
-// Frame-buffer FFT engine: twelve constant-geometry radix-2 stages, six along the rows and
-// six along the columns, for the forward or the inverse 2-D transform of the 64x64 frame.
+// The FFT engine runs twelve constant-geometry radix-2 stages, six along the rows and six
+// along the columns, for the forward or the inverse 2-D transform of the 64x64 frame.
 // Each slot reads one word from both banks of the source buffer and feeds the butterfly
 // lanes, and the two result words of a slot, which always share one bank, are written in
 // that slot and the next through a one-word skid register while the following slot writes
@@ -115,19 +115,32 @@ module wfc_fft_engine #(
   logic [11:0] count_q;
   logic        finish_q;
   logic        done_q;
-  logic        first_stage;
-  logic        row_stage;
-  logic        source_b;
-  logic [2:0]  twiddle_shift;
+  logic        stage_end;
+  logic        inverse_next;
+  logic [3:0]  stage_next;
   logic [11:0] feed_start;
   logic [11:0] stage_last;
 
-  assign first_stage = ~inverse_q & (stage_q == 4'd0);
-  assign row_stage = stage_q < 4'd6;
-  assign source_b = inverse_q ? stage_q[0] : ~stage_q[0];
-  assign twiddle_shift = row_stage ? stage_q[2:0] : 3'(stage_q - 4'd6);
-  assign feed_start = first_stage ? 12'(FEED_FIRST - 1) : 12'(FEED_GENERIC - 1);
-  assign stage_last = first_stage ? 12'(LENGTH_FIRST - 1) : 12'(LENGTH_GENERIC - 1);
+  // Stage properties are registered with the stage number because they select wide muxes
+  logic        first_stage_q;
+  logic        row_stage_q;
+  logic        source_b_q;
+  logic [2:0]  twiddle_shift_q;
+
+  assign feed_start = first_stage_q ? 12'(FEED_FIRST - 1) : 12'(FEED_GENERIC - 1);
+  assign stage_last = first_stage_q ? 12'(LENGTH_FIRST - 1) : 12'(LENGTH_GENERIC - 1);
+  assign stage_end = busy_q & (count_q == stage_last);
+
+  always_comb begin
+    inverse_next = inverse_q;
+    stage_next = stage_q;
+    if (!busy_q && start) begin
+      inverse_next = inverse;
+      stage_next = 4'd0;
+    end else if (stage_end && (stage_q != 4'd11)) begin
+      stage_next = stage_q + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,24 +150,25 @@ module wfc_fft_engine #(
       count_q <= 12'd0;
       finish_q <= 1'b0;
       done_q <= 1'b0;
+      first_stage_q <= 1'b1;
+      row_stage_q <= 1'b1;
+      source_b_q <= 1'b1;
+      twiddle_shift_q <= 3'd0;
     end else begin
-      finish_q <= 1'b0;
+      inverse_q <= inverse_next;
+      stage_q <= stage_next;
+      first_stage_q <= ~inverse_next & (stage_next == 4'd0);
+      row_stage_q <= stage_next < 4'd6;
+      source_b_q <= inverse_next ? stage_next[0] : ~stage_next[0];
+      twiddle_shift_q <= (stage_next < 4'd6) ? stage_next[2:0] : 3'(stage_next - 4'd6);
+      finish_q <= stage_end & (stage_q == 4'd11);
       done_q <= finish_q;
       if (!busy_q) begin
-        if (start) begin
-          busy_q <= 1'b1;
-          inverse_q <= inverse;
-          stage_q <= 4'd0;
-          count_q <= 12'd0;
-        end
-      end else if (count_q == stage_last) begin
+        busy_q <= start;
         count_q <= 12'd0;
-        if (stage_q == 4'd11) begin
-          busy_q <= 1'b0;
-          finish_q <= 1'b1;
-        end else begin
-          stage_q <= stage_q + 4'd1;
-        end
+      end else if (stage_end) begin
+        busy_q <= stage_q != 4'd11;
+        count_q <= 12'd0;
       end else begin
         count_q <= count_q + 12'd1;
       end
@@ -179,10 +193,12 @@ module wfc_fft_engine #(
   assign feed_offset = count_q - feed_start;
   assign feed_next = busy_q & (count_q >= feed_start) & (feed_offset < 12'(READ_CYCLES));
   assign result_offset = count_q - feed_start - 12'(LATENCY);
-  assign result_next = busy_q & (count_q >= feed_start + 12'(LATENCY)) & (result_offset < 12'(READ_CYCLES));
+  assign result_next = busy_q & (count_q >= feed_start + 12'(LATENCY))
+                     & (result_offset < 12'(READ_CYCLES));
   assign capture_offset = count_q - 12'(SLOT_CYCLES + 1);
-  assign capture_next = busy_q & first_stage & (count_q >= 12'(SLOT_CYCLES + 1))
-                      & (capture_offset < 12'(READ_CYCLES)) & (capture_offset % 12'(SLOT_CYCLES) == 12'd0);
+  assign capture_next = busy_q & first_stage_q & (count_q >= 12'(SLOT_CYCLES + 1))
+                      & (capture_offset < 12'(READ_CYCLES))
+                      & (capture_offset % 12'(SLOT_CYCLES) == 12'd0);
 
   logic       feed_valid_q;
   logic       feed_upper_q;
@@ -217,7 +233,7 @@ module wfc_fft_engine #(
       pair_slot_q <= 10'(result_offset / 12'(SLOT_CYCLES));
       capture_valid_q <= capture_next;
       capture_index_q <= 2'(capture_offset / 12'(SLOT_CYCLES));
-      ibuf_done_q <= busy_q & first_stage & (count_q == 12'(IBUF_LAST + 1));
+      ibuf_done_q <= busy_q & first_stage_q & (count_q == 12'(IBUF_LAST + 1));
     end
   end
 
@@ -239,8 +255,8 @@ module wfc_fft_engine #(
   logic [63:0] a_word;
   logic [63:0] b_word;
 
-  assign bank0_rdata = source_b ? fb0_rdata : fa0_rdata;
-  assign bank1_rdata = source_b ? fb1_rdata : fa1_rdata;
+  assign bank0_rdata = source_b_q ? fb0_rdata : fa0_rdata;
+  assign bank1_rdata = source_b_q ? fb1_rdata : fa1_rdata;
   assign a_word = feed_upper_q ? bank1_rdata : bank0_rdata;
   assign b_word = feed_upper_q ? bank0_rdata : bank1_rdata;
 
@@ -280,7 +296,7 @@ module wfc_fft_engine #(
   logic [3:0] feed_pair;
 
   assign feed_flip = feed_slot_q[0] ^ feed_upper_q;
-  assign feed_pair = first_stage ? {feed_flip, feed_slot_q[3:2], feed_slot_q[1]}
+  assign feed_pair = first_stage_q ? {feed_flip, feed_slot_q[3:2], feed_slot_q[1]}
                                  : {feed_flip, feed_slot_q[3:1]};
 
   // Lanes
@@ -306,7 +322,7 @@ module wfc_fft_engine #(
     assign sample = {group_slot[1], half};
 
     always_comb begin
-      if (first_stage) begin
+      if (first_stage_q) begin
         a_value = {16'd0, first_a_word[16 * sample +: 16]};
         b_value = {16'd0, first_b_word[16 * sample +: 16]};
       end else begin
@@ -316,8 +332,8 @@ module wfc_fft_engine #(
     end
 
     // Twiddle index k = (i >> s) << s
-    assign line_index = row_stage ? {feed_pair, half} : {feed_flip, feed_slot_q[4:1]};
-    assign k = line_index & (5'h1f << twiddle_shift);
+    assign line_index = row_stage_q ? {feed_pair, half} : {feed_flip, feed_slot_q[4:1]};
+    assign k = line_index & (5'h1f << twiddle_shift_q);
     assign w_value = twiddle(k);
     assign w_im = inverse_q ? -w_value[15:0] : w_value[15:0];
 
@@ -393,13 +409,13 @@ module wfc_fft_engine #(
   logic        pair_bank;
 
   assign pair_flip = pair_slot_q[0] ^ pair_slot_q[9];
-  assign pair_index = first_stage ? {pair_flip, pair_slot_q[3:2], pair_slot_q[1]}
+  assign pair_index = first_stage_q ? {pair_flip, pair_slot_q[3:2], pair_slot_q[1]}
                                   : {pair_flip, pair_slot_q[3:1]};
   assign pair_row = pair_slot_q[9:4];
   assign pair_line = {pair_flip, pair_slot_q[4:1]};
 
   always_comb begin
-    if (row_stage) begin
+    if (row_stage_q) begin
       word0 = {v0_y1, v0_y0};
       word1 = {v1_y1, v1_y0};
       address0 = {pair_row, pair_index[2:0], 1'b0};
@@ -450,7 +466,7 @@ module wfc_fft_engine #(
   assign ibuf_address = {read_slot[9:4], read_slot[0], read_slot[1] ^ read_slot[9], read_slot[3:2]};
 
   for (genvar b = 0; b < 2; b++) begin : g_read_address
-    assign read_address[b] = row_stage
+    assign read_address[b] = row_stage_q
                            ? {read_slot[9:4], read_flip, read_slot[3:1]}
                            : {1'(b) ^ read_slot[9], read_flip, read_slot[4:1], read_slot[8:5]};
   end
@@ -474,19 +490,19 @@ module wfc_fft_engine #(
       ibuf_ren_q <= 1'b0;
       ibuf_address_q <= 10'd0;
     end else begin
-      ibuf_ren_q <= read_next & first_stage;
-      ibuf_address_q <= (read_next & first_stage) ? ibuf_address : 10'd0;
+      ibuf_ren_q <= read_next & first_stage_q;
+      ibuf_address_q <= (read_next & first_stage_q) ? ibuf_address : 10'd0;
       for (int m = 0; m < 4; m++) begin
         men_q[m] <= 1'b0;
         wen_q[m] <= 1'b0;
         ren_q[m] <= 1'b0;
         address_q[m] <= 10'd0;
         din_q[m] <= 64'd0;
-        if (read_next && !first_stage && (m[1] == source_b)) begin
+        if (read_next && !first_stage_q && (m[1] == source_b_q)) begin
           men_q[m] <= 1'b1;
           ren_q[m] <= 1'b1;
           address_q[m] <= read_address[m[0]];
-        end else if (busy_q && (m[1] != source_b)) begin
+        end else if (busy_q && (m[1] != source_b_q)) begin
           if (pair_valid_q && (pair_bank == m[0])) begin
             men_q[m] <= 1'b1;
             wen_q[m] <= 1'b1;

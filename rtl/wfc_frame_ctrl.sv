@@ -1,8 +1,7 @@
-// Frame sequencer. After reset, and again after memory BIST, it has the predictor clear
-// its state and gain memories, then waits in idle for a whole frame in IBUF and runs the
-// forward transform, the predictor, the inverse transform and the output pass. IBUF is
-// released as soon as the first forward stage has read it, so the next frame can arrive
-// while the current one is processed. BIST is entered only from idle.
+// Frame sequencer. After reset and after memory BIST it has the predictor clear the state
+// and gain memories, then runs each whole frame in IBUF through the forward transform, the
+// predictor, the inverse transform and the output pass. IBUF is released as soon as the
+// first forward stage has read it, so the next frame can arrive while this one is processed.
 module wfc_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -72,6 +71,7 @@ module wfc_frame_ctrl (
   logic [31:0] latency_q;
   logic        processing;
 
+  // bist_en synchronizer
   wfc_sync u_sync_bist (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -110,14 +110,15 @@ module wfc_frame_ctrl (
           end
         end
 
+        // A whole frame already accepted into IBUF goes ahead of BIST
         IDLE: begin
-          if (bist_sync) begin
-            quiet_q <= '0;
-            state_q <= BIST_QUIET;
-          end else if (frame_ready) begin
+          if (frame_ready) begin
             fft_start_q   <= 1'b1;
             fft_inverse_q <= 1'b0;
             state_q       <= FORWARD;
+          end else if (bist_sync) begin
+            quiet_q <= '0;
+            state_q <= BIST_QUIET;
           end
         end
 
@@ -152,9 +153,10 @@ module wfc_frame_ctrl (
           end
         end
 
-        // bist_en may fall again before entry; the held frame then stays valid
+        // A frame whose last beat was still in the input register completes here, so it
+        // is processed before entry too
         BIST_QUIET: begin
-          if (!bist_sync) begin
+          if (!bist_sync || frame_ready) begin
             state_q <= IDLE;
           end else if (quiet_q == QUIET_CYCLES) begin
             frame_release_q <= 1'b1;

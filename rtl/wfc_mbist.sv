@@ -124,7 +124,7 @@ module wfc_mbist (
   assign last_addr  = op_up ? (addr_q == 10'd1023) : (addr_q == 10'd0);
   assign last_op    = last_addr & ((element_q == 3'd0) | (element_q == 3'd5) | second_q);
 
-  // Pattern bits for odd and even data bits; background 1 is 0x5555 for value 0
+  // Odd and even data bits of the pattern, with 0x5555 for value 0 in background 1
   assign op_pattern = {op_value, op_value ^ background_q};
 
   // Sequencer

@@ -43,7 +43,8 @@ module wfc_regs #(
   localparam logic [15:0] ADDR_FRAMING    = 16'h0010;
   localparam logic [15:0] ADDR_LATENCY    = 16'h0014;
 
-  localparam int SUM_WIDTH = $clog2(LANES * 4 + 1);
+  // At most eight events per cycle with two lanes
+  localparam int SUM_WIDTH = 4;
 
   logic               rsp_valid_q;
   logic               rsp_error_q;
@@ -111,7 +112,7 @@ module wfc_regs #(
         rsp_error_q <= 1'b1;
         rsp_rdata_q <= '0;
 
-        // Not ready or unaligned: error, as preset above
+        // Error when not ready or unaligned
         if (core_ready && aligned) begin
           if (gain_space && req_write && (gain_word != 2'd3)) begin
             rsp_error_q <= 1'b0;

@@ -1,6 +1,6 @@
 // Input stream port. Beats are registered at the pins and written to IBUF at the beat
 // counter's address one cycle later. A frame is marked ready only when in_last arrives
-// exactly on beat 1,023; a short frame is dropped at its in_last, and a frame that runs
+// exactly on beat 1,023. A short frame is dropped at its in_last, and a frame that runs
 // past beat 1,023 is dropped together with every beat up to its late in_last.
 module wfc_stream_in (
   input  logic        clk,
@@ -55,7 +55,7 @@ module wfc_stream_in (
 
   // Beat counter and framing
   // frame_release also restarts the framing. In normal operation nothing is being
-  // received then, because in_ready is low while a frame is held; at BIST entry it
+  // received then, because in_ready is low while a frame is held. At BIST entry it
   // drops a partial frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
-// Output port: reads the final inverse buffer FA in raster order of the bit-reversed
-// positions and streams the real parts as 1,024 beats of four samples. Every pair of reads
+// The output port reads the final inverse buffer FA at the bit-reversed positions of the
+// raster order and streams the real parts as 1,024 beats of four samples. Every pair of reads
 // (one word from each bank per cycle) yields beat q of a row from the lower halves and beat
 // q + 8 from the upper halves, so the two kinds of beat wait in their own FIFO until their
 // turn. Reads are issued only against free FIFO entries, which keeps the port correct under
@@ -36,6 +36,9 @@ module wfc_stream_out (
   // sample therefore sits in bank j[0] ^ r[0], word {R, j[1], q[0], q[1], q[2]}, half q[3].
   // Reading word {R, w, q[0], q[1], q[2]} of both banks for w = 0 and 1 gives samples j = 2w
   // and 2w + 1 of beat q (half 0, bits 15:0) and of beat q + 8 (half 1, bits 47:32).
+  // A pair reserves its two entries when its first read is issued, five cycles before the
+  // beats land. These are the smallest depths that still keep out_valid high through a
+  // frame with out_ready high, although the occupancy itself peaks at five and eight.
   localparam int LOWER_DEPTH = 6;
   localparam int UPPER_DEPTH = 10;
   localparam int START_LEVEL = 5;
@@ -156,25 +159,28 @@ module wfc_stream_out (
   );
 
   // Sample extraction
-  // Bank r[0] holds the even samples of the word pair, the other bank the odd ones.
-  logic [63:0] even_word;
-  logic [63:0] odd_word;
+  // Bank r[0] holds the even samples of the word pair, the other bank the odd ones. Only
+  // the real parts (bits 15:0 and 47:32) are used.
+  logic [31:0] lower_pair;
+  logic [31:0] upper_pair;
   logic [31:0] staged_lower_q;
   logic [31:0] staged_upper_q;
   logic        push;
   logic [63:0] push_lower;
   logic [63:0] push_upper;
 
-  assign even_word = tag_odd_row_q[1] ? fa1_rdata : fa0_rdata;
-  assign odd_word = tag_odd_row_q[1] ? fa0_rdata : fa1_rdata;
+  assign lower_pair = tag_odd_row_q[1] ? {fa0_rdata[15:0], fa1_rdata[15:0]}
+                                       : {fa1_rdata[15:0], fa0_rdata[15:0]};
+  assign upper_pair = tag_odd_row_q[1] ? {fa0_rdata[47:32], fa1_rdata[47:32]}
+                                       : {fa1_rdata[47:32], fa0_rdata[47:32]};
   assign push = tag_valid_q[1] & tag_second_q[1];
-  assign push_lower = {odd_word[15:0], even_word[15:0], staged_lower_q};
-  assign push_upper = {odd_word[47:32], even_word[47:32], staged_upper_q};
+  assign push_lower = {lower_pair, staged_lower_q};
+  assign push_upper = {upper_pair, staged_upper_q};
 
   always_ff @(posedge gated_clk) begin
     if (tag_valid_q[1] && !tag_second_q[1]) begin
-      staged_lower_q <= {odd_word[15:0], even_word[15:0]};
-      staged_upper_q <= {odd_word[47:32], even_word[47:32]};
+      staged_lower_q <= lower_pair;
+      staged_upper_q <= upper_pair;
     end
   end
 

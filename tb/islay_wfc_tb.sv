@@ -881,6 +881,7 @@ module islay_wfc_tb;
   // smoke
 
   task automatic test_smoke();
+    int saturation;
     watchdog_cycles = 700_000;
     load_stimulus("smoke", 0, 0);
     load_expected("smoke", "00", 0);
@@ -898,6 +899,8 @@ module islay_wfc_tb;
 
     check_status(4'b0001, "after the smoke frame");
     read_expect(ADDR_FRAMES, 32'd1, "after the smoke frame");
+    model_saturation("smoke", "00", saturation);
+    check_saturation(saturation, "after the smoke frame");
     check_latency_register(last_frame_latency(), "after the smoke frame");
     $display("smoke frame: latency %0d cycles", last_frame_latency());
   endtask
@@ -908,6 +911,7 @@ module islay_wfc_tb;
   task automatic test_workload();
     longint latency;
     longint start_cycle;
+    int saturation;
     latency = 0;
     watchdog_cycles = 900_000;
     for (int f = 0; f < 3; f++) begin
@@ -937,6 +941,13 @@ module islay_wfc_tb;
         latency = frame_latency;
     end
     read_expect(ADDR_FRAMES, 32'd3, "after the workload");
+    saturation = 0;
+    for (int f = 0; f < 3; f++) begin
+      int count;
+      model_saturation("workload", $sformatf("%02d", f), count);
+      saturation += count;
+    end
+    check_saturation(saturation, "after the workload");
     check_latency_register(out_last_cycle[2] - good_in_last_cycle[2], "after the workload");
     check_status(4'b0001, "after the workload");
     $display("FIGURE latency_cycles %0d", latency);
@@ -951,6 +962,7 @@ module islay_wfc_tb;
     localparam int FRAMES = 4;
     longint interval;
     longint previous;
+    int saturation;
     watchdog_cycles = 800_000;
     load_stimulus("smoke", 0, 0);
     load_expected("smoke", "00", 0);
@@ -976,6 +988,8 @@ module islay_wfc_tb;
     if (interval - previous > 64 || previous - interval > 64)
       fail($sformatf("frame interval not steady: %0d then %0d cycles", previous, interval));
     read_expect(ADDR_FRAMES, FRAMES, "after the saturated frames");
+    model_saturation("smoke", "00", saturation);
+    check_saturation(FRAMES * saturation, "after the saturated frames");
     $display("FIGURE frame_interval_cycles %0d", interval);
   endtask
 
@@ -983,6 +997,7 @@ module islay_wfc_tb;
   // backpressure
 
   task automatic test_backpressure();
+    int saturation;
     watchdog_cycles = 700_000;
     load_stimulus("smoke", 0, 0);
     load_expected("smoke", "00", 0);
@@ -1013,6 +1028,8 @@ module islay_wfc_tb;
     join
     wait_frames_done("backpressure output");
     read_expect(ADDR_FRAMES, 32'd2, "after the backpressure frames");
+    model_saturation("smoke", "00", saturation);
+    check_saturation(2 * saturation, "after the backpressure frames");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1029,7 +1046,7 @@ module islay_wfc_tb;
 
   task automatic test_framing();
     bit completed;
-    int cut_at;
+    int saturation;
     watchdog_cycles = 700_000;
     load_stimulus("smoke", 0, 0);
     load_expected("smoke", "00", 0);
@@ -1067,6 +1084,8 @@ module islay_wfc_tb;
     send_frame(0);
     wait_frames_done("good frame after the framing errors");
     read_expect(ADDR_FRAMES, 32'd1, "after the good frame");
+    model_saturation("smoke", "00", saturation);
+    check_saturation(saturation, "after the good frame, the discarded ones not counted");
     check_framing_counts(2, 1, "after the good frame");
 
     write_expect(ADDR_FRAMING, 32'hFFFF_FFFF, APB_OKAY, "clearing FRAMING");
@@ -1080,6 +1099,7 @@ module islay_wfc_tb;
     logic [127:0] record;
     logic [127:0] other;
     logic [31:0] data;
+    int saturation;
     int modes [4] = '{0, 1023, 1024, 2047};
     logic [15:0] unmapped [10] = '{16'h0018, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h1000,
                                    16'h4000, 16'h7000, 16'h7FF0, 16'h7FFC};
@@ -1190,6 +1210,8 @@ module islay_wfc_tb;
     send_frame(0);
     wait_frames_done("apbmodes frame output");
     read_expect(ADDR_FRAMES, 32'd1, "after the apbmodes frame");
+    model_saturation("apbmodes", "00", saturation);
+    check_saturation(saturation, "after the apbmodes frame");
     check_status(4'b0001, "after the apbmodes frame");
   endtask
 
@@ -1223,23 +1245,38 @@ module islay_wfc_tb;
     return found ? value : -1;
   endfunction
 
-  function automatic int mode_named_in(input string path);
+  // Value of the line "KEY VALUE" in a case's case.txt, or -1
+  function automatic int case_fact(input string case_name, input string key);
     int fd;
     string line;
-    int mode;
-    mode = -1;
-    fd = $fopen(path, "r");
+    int value;
+    value = -1;
+    fd = $fopen($sformatf("tests/cases/%s/case.txt", case_name), "r");
     if (fd == 0)
       return -1;
-    while (!$feof(fd)) begin
+    while (!$feof(fd) && value < 0) begin
       line = "";
       void'($fgets(line, fd));
-      if (mode < 0)
-        mode = number_after(line, "mode");
+      if (line.len() > key.len() && line.substr(0, key.len()) == {key, " "})
+        value = number_after(line, key);
     end
     $fclose(fd);
-    return mode;
+    return value;
   endfunction
+
+  // Saturation events of one frame, as the model counted them
+  task automatic model_saturation(input string case_name, input string tag, output int count);
+    count = case_fact(case_name, {"saturation ", tag});
+    if (count < 0)
+      fail($sformatf("tests/cases/%s/case.txt gives no saturation count for frame %s", case_name, tag));
+  endtask
+
+  task automatic check_saturation(input int want, input string what);
+    logic [31:0] data;
+    read_ok(ADDR_SATURATION, data, what);
+    if (data != want)
+      fail($sformatf("%s: SATURATION reads %0d, the model counts %0d", what, data, want));
+  endtask
 
   task automatic test_reload();
     int mode;
@@ -1247,6 +1284,7 @@ module islay_wfc_tb;
     int named;
     logic [31:0] data;
     int choice;
+    string outcome;
     watchdog_cycles = 900_000;
     for (int f = 0; f < 3; f++)
       load_stimulus("reload", f, f);
@@ -1268,7 +1306,7 @@ module islay_wfc_tb;
       end
     if (differing != 1)
       fail($sformatf("reload gains_b.hex differs from gains.hex in %0d records, expected one", differing));
-    named = mode_named_in("tests/cases/reload/case.txt");
+    named = case_fact("reload", "reload_mode");
     if (named >= 0 && named != mode)
       fail($sformatf("reload case.txt names mode %0d but the gain files differ in mode %0d", named, mode));
     $display("reload: record of mode %0d is rewritten during frame 01", mode);
@@ -1302,11 +1340,22 @@ module islay_wfc_tb;
     check_gain_record(mode, gains_b[mode], "rewritten record");
 
     choice = out_choice[1] & out_choice[2];
+    begin
+      int frame_00;
+      int frame_01;
+      int frame_02;
+      model_saturation("reload", "00", frame_00);
+      model_saturation("reload", choice == 2 ? "01_b" : "01_a", frame_01);
+      model_saturation("reload", choice == 2 ? "02_b" : "02_a", frame_02);
+      if (choice != 0)
+        check_saturation(frame_00 + frame_01 + frame_02, "after the reload frames");
+    end
     if (choice == 0)
       fail($sformatf("frame 01 matched %s but frame 02 matched %s",
                      out_choice[1] == 1 ? "the old record" : out_choice[1] == 2 ? "the new record" : "both",
                      out_choice[2] == 1 ? "the old record" : out_choice[2] == 2 ? "the new record" : "both"));
-    $display("reload: frame 01 ran with the %s record", choice == 1 ? "old" : choice == 2 ? "new" : "old or new (same output)");
+    outcome = (choice == 1) ? "the old record" : (choice == 2) ? "the new record" : "either record (same output)";
+    $display("reload: frame 01 ran with %s", outcome);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1346,6 +1395,7 @@ module islay_wfc_tb;
     apb_result_t result;
     int mode;
     int threshold;
+    int saturation;
     int written [8];
     watchdog_cycles = 1_200_000;
     load_stimulus("workload", 0, DATA);
@@ -1466,11 +1516,14 @@ module islay_wfc_tb;
     in_gap_percent = 0;
     ready_mode = READY_ALWAYS;
     load_gain_table(0, "smoke gains after the resets");
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
     activity = "smoke frame after the resets";
     expect_frame(SMOKE);
     send_frame(SMOKE);
     wait_frames_done("smoke frame after the resets");
     read_expect(ADDR_FRAMES, frames_since_reset, "FRAMES after the resets");
+    model_saturation("smoke", "00", saturation);
+    check_saturation(saturation, "after the smoke frame that followed the resets");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1604,7 +1657,9 @@ module islay_wfc_tb;
     int attempts;
     bit ready_seen;
     int first_landed;
+    int landed_after_ready;
     longint bist_done_cycle;
+    int saturation;
     watchdog_cycles = 900_000;
     load_stimulus("zero", 0, ZERO);
     load_expected("zero", "00", ZERO);
@@ -1659,6 +1714,8 @@ module islay_wfc_tb;
     activity = "gain writes during the clear after BIST";
     attempts = 0;
     ready_seen = 1'b0;
+    landed_after_ready = 0;
+    first_landed = -1;
     while (attempts < RECORDS) begin
       int ok_words;
       attempt_modes[attempts] = (97 * attempts + 300) % MODES;
@@ -1680,11 +1737,13 @@ module islay_wfc_tb;
       if (landed[attempts])
         gain_model[attempt_modes[attempts]] = record;
       attempts++;
-      if (ready_seen && attempts >= 24)
+      if (ready_seen)
+        landed_after_ready += landed[attempts - 1];
+      if (landed_after_ready >= 4)
         break;
     end
-    if (!ready_seen)
-      fail("no gain write was accepted after the clear following BIST");
+    if (landed_after_ready < 4)
+      fail($sformatf("only %0d of %0d records written through the clear after BIST were accepted", landed_after_ready, attempts));
     for (int i = attempts - 1; i >= 0; i--)
       if (landed[i])
         first_landed = i;
@@ -1692,28 +1751,42 @@ module islay_wfc_tb;
     for (int i = 0; i < attempts; i++)
       check_gain_record(attempt_modes[i], gain_model[attempt_modes[i]],
                         landed[i] ? "record accepted after BIST, later" : "record refused during the clear");
+    model_saturation("zero", "00", saturation);
+    check_saturation(2 * saturation, "after the two frames around BIST");
     $display("bist: %0d records tried through the clear after BIST, the first accepted was number %0d", attempts, first_landed);
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // edges
 
+  // Runs the frames of a case in order, each checked against the model and followed by
+  // the SATURATION register, which is then cleared
   task automatic run_case_frames(input string case_name, input int frames);
+    int saturation;
     for (int f = 0; f < frames; f++) begin
       activity = $sformatf("%s frame %0d", case_name, f);
       expect_frame(f);
       send_frame(f);
       wait_frames_done(activity);
+      model_saturation(case_name, $sformatf("%02d", f), saturation);
+      check_saturation(saturation, activity);
+      if (f == 0 && case_name == "edges") begin
+        if (saturation == 0)
+          fail("the model counts no saturation in the clipped-tip frame");
+        $display("edges: %0d saturation events in the clipped-tip frame", saturation);
+      end
+      write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
+      read_expect(ADDR_SATURATION, 32'h0, "SATURATION after a write");
     end
+    read_expect(ADDR_FRAMES, frames, $sformatf("FRAMES after the %s frames", case_name));
   endtask
 
   task automatic test_edges();
     int frames;
-    logic [31:0] data;
-    watchdog_cycles = 1_200_000;
+    watchdog_cycles = 1_300_000;
     frames = count_frames("edges");
     if (frames < 4)
-      fail($sformatf("the edges case has %0d frames, expected four", frames));
+      fail($sformatf("the edges case has %0d frames, expected at least four", frames));
     for (int f = 0; f < frames; f++) begin
       load_stimulus("edges", f, f);
       load_expected("edges", $sformatf("%02d", f), f);
@@ -1721,23 +1794,7 @@ module islay_wfc_tb;
     load_gain_file("edges", "gains.hex", 0);
     power_on_reset();
     load_gain_table(0, "edges gains");
-
-    // clipped tip: forward stages saturate
-    run_case_frames("edges", 1);
-    read_ok(ADDR_SATURATION, data, "SATURATION after the clipped tip");
-    if (data == 0)
-      fail("SATURATION is zero after the clipped-tip frame");
-    $display("edges: %0d saturation events in the clipped-tip frame", data);
-    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
-    read_expect(ADDR_SATURATION, 32'h0, "SATURATION after a write");
-
-    for (int f = 1; f < frames; f++) begin
-      activity = $sformatf("edges frame %0d", f);
-      expect_frame(f);
-      send_frame(f);
-      wait_frames_done(activity);
-    end
-    read_expect(ADDR_FRAMES, frames, "FRAMES after the edges frames");
+    run_case_frames("edges", frames);
 
     // pairs case, from reset
     frames = count_frames("pairs");
