@@ -1,6 +1,6 @@
 // Predictive Fourier wavefront controller, top level
 module islay_wfc #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
