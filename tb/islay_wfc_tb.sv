@@ -113,7 +113,6 @@ module islay_wfc_tb;
   // handshake decision reads these, because the design's flip-flops may already have
   // switched when a bench process wakes up on the edge.
   logic seen_rst_n = 1'b1;
-  logic seen_in_valid = 1'b0;
   logic seen_in_ready = 1'b0;
   logic seen_out_valid = 1'b0;
   logic seen_out_ready = 1'b0;
@@ -214,7 +213,7 @@ module islay_wfc_tb;
     $finish;
   endtask
 
-
+  // Random numbers
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -230,12 +229,11 @@ module islay_wfc_tb;
     return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
-
+  // Clocks
   task automatic run_clk();
     forever begin
       #(clk_period_ns / 2.0);
       seen_rst_n = rst_n;
-      seen_in_valid = in_valid;
       seen_in_ready = in_ready;
       seen_out_valid = out_valid;
       seen_out_ready = out_ready;
@@ -278,7 +276,6 @@ module islay_wfc_tb;
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: more than %0d clk cycles, stuck at: %s (input beat %0d of the frame being sent, output beat %0d, %0d frames checked)",
                      watchdog_cycles, activity, in_beats_sent, out_beat, frames_out));
-
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -344,7 +341,6 @@ module islay_wfc_tb;
       if (gains_a[m] !== UNITY_RECORD)
         fail($sformatf("%s gains are not unity at mode %0d (%h), so repeated frames have no fixed expectation", case_name, m, gains_a[m]));
   endtask
-
 
   task automatic wait_clk_drive();
     if ($realtime != clk_drive_time)
@@ -421,7 +417,6 @@ module islay_wfc_tb;
     wait (sender_busy);
   endtask
 
-
   always @(clk_drive) begin
     if (ready_stall)
       out_ready = 1'b0;
@@ -430,7 +425,6 @@ module islay_wfc_tb;
     else
       out_ready = 1'b1;
   end
-
 
   task automatic expect_frame(input int slot);
     expect_a.push_back(slot);
@@ -544,7 +538,6 @@ module islay_wfc_tb;
       bist_clear_end_cycle = cycle + CLEAR_CYCLES;
   end
 
-
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
     rst_events++;
@@ -574,7 +567,6 @@ module islay_wfc_tb;
     return (now > refuse_from && now < refuse_until);
   endfunction
 
-
   // Starts at a pclk drive point and returns at the one after the edge that ends the access, so
   // that the next access follows with no idle cycle. An access cut by presetn is held until
   // presetn has risen and returns APB_ABORTED at the first drive point after that.
@@ -582,6 +574,7 @@ module islay_wfc_tb;
                               output logic [31:0] read_data, output apb_result_t result);
     int events_at_start;
     int waits;
+    bit refused_during;
     if ($realtime != pclk_drive_time)
       @(pclk_drive);
     while (!presetn)
@@ -589,6 +582,8 @@ module islay_wfc_tb;
     apb_busy = 1'b1;
     events_at_start = preset_events;
     apb_start_time = $realtime;
+    waits = 0;
+    refused_during = core_refuses_apb($realtime);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -602,10 +597,11 @@ module islay_wfc_tb;
         @(pclk_drive);
         if (preset_events != events_at_start || seen_pready)
           break;
+        refused_during |= core_refuses_apb($realtime);
         waits++;
         if (waits > apb_timeout)
           fail($sformatf("APB %s of 0x%04h never completed (pready low for %0d pclk cycles)",
-                         write ? "write" : "read", address, waits));
+                         pick(write, "write", "read"), address, waits));
       end
     end
     if (preset_events != events_at_start) begin
@@ -627,9 +623,15 @@ module islay_wfc_tb;
     penable = 1'b0;
     if (result == APB_ERROR && !write && read_data !== 32'h0)
       fail($sformatf("APB read of 0x%04h ended with pslverr but returned %h instead of zero", address, read_data));
-    if (result == APB_OKAY && core_refuses_apb($realtime))
-      fail($sformatf("APB %s of 0x%04h completed with OKAY while the core was in reset, clearing or in BIST",
-                     write ? "write" : "read", address));
+    if (result == APB_OKAY && (refused_during || core_refuses_apb($realtime)))
+      fail($sformatf("APB %s of 0x%04h completed with OKAY although the core was in reset, clearing or in BIST during it",
+                     pick(write, "write", "read"), address));
+
+    // the ready flag is low for the whole access, so the answer is pslverr with no wait
+    if (core_refuses_apb(apb_start_time) && core_refuses_apb(apb_start_time + 6.0 * PCLK_PERIOD_NS)
+        && (result != APB_ERROR || waits > 3))
+      fail($sformatf("APB %s of 0x%04h started while the core was in reset, clearing or in BIST and ended with %s after %0d wait states",
+                     pick(write, "write", "read"), address, result_name(result), waits));
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] data, output apb_result_t result);
@@ -640,6 +642,12 @@ module islay_wfc_tb;
   task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output apb_result_t result);
     apb_transfer(1'b0, address, 32'h0, data, result);
   endtask
+
+  function automatic string pick(input bit condition, input string if_true, input string if_false);
+    if (condition)
+      return if_true;
+    return if_false;
+  endfunction
 
   function automatic string result_name(input apb_result_t result);
     case (result)
@@ -1278,13 +1286,20 @@ module islay_wfc_tb;
       fail($sformatf("%s: SATURATION reads %0d, the model counts %0d", what, data, want));
   endtask
 
+  function automatic string choice_name(input int choice);
+    case (choice)
+      1:       return "the old record";
+      2:       return "the new record";
+      default: return "either record (same output)";
+    endcase
+  endfunction
+
   task automatic test_reload();
     int mode;
     int differing;
     int named;
     logic [31:0] data;
     int choice;
-    string outcome;
     watchdog_cycles = 900_000;
     for (int f = 0; f < 3; f++)
       load_stimulus("reload", f, f);
@@ -1345,22 +1360,19 @@ module islay_wfc_tb;
       int frame_01;
       int frame_02;
       model_saturation("reload", "00", frame_00);
-      model_saturation("reload", choice == 2 ? "01_b" : "01_a", frame_01);
-      model_saturation("reload", choice == 2 ? "02_b" : "02_a", frame_02);
+      model_saturation("reload", pick(choice == 2, "01_b", "01_a"), frame_01);
+      model_saturation("reload", pick(choice == 2, "02_b", "02_a"), frame_02);
       if (choice != 0)
         check_saturation(frame_00 + frame_01 + frame_02, "after the reload frames");
     end
     if (choice == 0)
       fail($sformatf("frame 01 matched %s but frame 02 matched %s",
-                     out_choice[1] == 1 ? "the old record" : out_choice[1] == 2 ? "the new record" : "both",
-                     out_choice[2] == 1 ? "the old record" : out_choice[2] == 2 ? "the new record" : "both"));
-    outcome = (choice == 1) ? "the old record" : (choice == 2) ? "the new record" : "either record (same output)";
-    $display("reload: frame 01 ran with %s", outcome);
+                     choice_name(out_choice[1]), choice_name(out_choice[2])));
+    $display("reload: frame 01 ran with %s", choice_name(choice));
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // resets
-
 
   // Random reads in the background; an OKAY read of ID must carry its value
   task automatic random_apb_reads();
@@ -1436,7 +1448,10 @@ module islay_wfc_tb;
     wait_core_ready("after rst_n during input");
     foreach (written[i])
       check_gain_record(written[i], 128'h0, "random record after rst_n");
-    check_registers_after_reset("registers after rst_n during input");
+    // the frame offered through the reset may already be in the engine, so STATUS and SATURATION can move
+    read_expect(ADDR_ID, ID_VALUE, "ID after rst_n during input");
+    read_expect(ADDR_FRAMES, 32'h0, "FRAMES after rst_n during input");
+    read_expect(ADDR_FRAMING, 32'h0, "FRAMING after rst_n during input");
     wait_frames_done("frame offered through rst_n during input");
 
     // rst_n alone while a frame goes out and the next comes in
@@ -1566,7 +1581,7 @@ module islay_wfc_tb;
       for (int position = 0; position < POSITIONS; position++) begin
         real offset;
         string what;
-        what = $sformatf("%s alone at position %0d of an APB %s", core ? "rst_n" : "presetn", position, write ? "write" : "read");
+        what = $sformatf("%s alone at position %0d of an APB %s", pick(core, "rst_n", "presetn"), position, pick(write, "write", "read"));
         activity = what;
         offset = (position + random_below(1000) / 1000.0) * ((write ? write_time : read_time) + PCLK_PERIOD_NS) / POSITIONS;
         mode = (2 + 173 * case_index) % MODES;
@@ -1671,6 +1686,7 @@ module islay_wfc_tb;
     bist_en = 1'b1;
     bist_rise_cycle = cycle;
     refuse_from = $realtime + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
+    refuse_until = 1.0e15;
     repeat (8) @(posedge clk);
     expect_frame(ZERO);
     send_frame_in_background(ZERO);
@@ -1702,6 +1718,7 @@ module islay_wfc_tb;
     wait_bist_done("BIST requested during a frame");
     bist_done_cycle = cycle;
     refuse_from = $realtime + 5 * PCLK_PERIOD_NS;
+    refuse_until = 1.0e15;
     if (expect_a.size() != 0)
       fail("BIST finished before the frame in the engine came out");
     if (bist_done_cycle - out_last_cycle[out_last_cycle.size() - 1] < 2 * 10 * CLEAR_CYCLES)
@@ -1750,7 +1767,7 @@ module islay_wfc_tb;
     repeat (2 * CLEAR_CYCLES) @(posedge clk);
     for (int i = 0; i < attempts; i++)
       check_gain_record(attempt_modes[i], gain_model[attempt_modes[i]],
-                        landed[i] ? "record accepted after BIST, later" : "record refused during the clear");
+                        pick(landed[i], "record accepted after BIST, later", "record refused during the clear"));
     model_saturation("zero", "00", saturation);
     check_saturation(2 * saturation, "after the two frames around BIST");
     $display("bist: %0d records tried through the clear after BIST, the first accepted was number %0d", attempts, first_landed);
