@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/islay_wfc.synth.v"
+synth = "build/flow/synth/islay_wfc.v"
 odb = "build/flow/final/islay_wfc.odb"
 gds = "build/flow/final/islay_wfc.gds"
 
