@@ -15,4 +15,4 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 check:
-	bash .ci/run
+	bash signoff/check.sh

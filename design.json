@@ -50,7 +50,7 @@
   "model": "model/islay_model.py",
   "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/flow.sdc"]},
   "goal": {"figure": "latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,29 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export ISLAY_SDC = $(ISLAY_FLOW_DIR)/constraints/flow.sdc
+export PRE_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_sram_detach.tcl
+export POST_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_post.tcl
+export ISLAY_SRAM_EARLY_NS = 0.9
+export ISLAY_BALANCE_NS = 0.15
+
+# Timing repair, after the tree and at global route
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Global routing
+# The stock antenna repair runs without a ratio margin, so it is replaced by the hook.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(ISLAY_FLOW_DIR)/scripts/route_antennas.tcl
+
+# Detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Finishing
+# Decap cells break M1.b next to routed Metal1, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
