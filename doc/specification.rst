@@ -11,8 +11,8 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. What is seen at the ports and registers 
 specified in the interface description. This document covers what happens inside, and
 how the block is clocked, placed and powered.
 
-The parameter ``LANES`` sets the number of butterfly lanes. We build 2, and 1 is
-allowed if the area must shrink.
+The parameter ``LANES`` sets the number of butterfly lanes, 1 or 2. We build 1, the
+count whose synthesis comes nearest the estimated 32,000 cells.
 
 Units
 -----
@@ -685,6 +685,47 @@ Modes
 
 ``bist_en`` reaches ``bist_mode_q`` only through a synchronizer and a sequencer, so the
 ``mbist`` case analysis is set on that register.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with the reason it is safe. Those
+between ``clk`` and ``pclk`` and from the asynchronous inputs are bounds, not removals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Why it holds
+   * - ``set_max_delay 9.708 -ignore_clock_latency`` with ``set_false_path -hold`` into
+       the first stage of each synchronizer (request, acknowledge, ready flag, ``bist_en``)
+       and from the crossing registers of ``u_cdc``
+     - all
+     - The clocks have no phase relation. The synchronizer resolves the level, and the
+       crossing registers are loaded only while the handshake is idle, so they are stable
+       for at least two cycles of the receiving clock before it samples them. The bound
+       keeps each wire shorter than one ``clk`` period.
+   * - The same bound on ``rst_n``, ``presetn`` and ``bist_en``
+     - all
+     - Asynchronous inputs, each into its own synchronizer.
+   * - Multicycle of 3 (hold 2) to ``bist_done`` and ``bist_fail``
+     - all
+     - Both are register outputs that change at most once per BIST entry or exit, and
+       the sequencer spends thousands of cycles between those changes. The testbench
+       asserts that neither output changes twice within three ``clk`` cycles.
+   * - Multicycle of 3 (hold 2) from ``scan_in``
+     - ``func``, ``mbist``
+     - ``scan_in`` reaches only the scan data pins of the first flop of each chain, and
+       ``scan_en`` = 0 selects the functional data pin at every scan flop, so ``scan_in``
+       never reaches a register's state in these modes.
+   * - False path to ``scan_out``
+     - ``func``, ``mbist``
+     - ``scan_out`` repeats the last flop of a chain and has no function outside shift.
+   * - Bound on the lockup latches into the ``pclk`` flops
+     - ``func``, ``mbist``
+     - The latch lies only on the scan path, which ``scan_en`` = 0 deselects. In shift
+       both clocks are in phase and the path is timed normally.
 
 Floorplan
 ---------
