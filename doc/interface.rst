@@ -227,9 +227,11 @@ Latency and throughput
 
 From the acceptance of a frame's last input beat to the acceptance of its last output
 beat, with ``out_ready`` held high and the engine idle when the frame arrives, the block
-takes at most 60,000 cycles (estimate 34,060 with two lanes). With frames offered back
-to back, a new frame can start every 68,000 cycles or less (estimate about 34,050 with
-two lanes).
+takes exactly 58,629 cycles as built (``LANES`` = 1), within the limit of 60,000. The
+engine's schedule has no step that depends on the data, the gains or APB traffic, so
+every such frame takes the same number of cycles. Two lanes would take about 34,060
+(estimate). With frames offered back to back, a new frame can start every 68,000 cycles
+or less.
 
 APB
 ---
@@ -336,8 +338,10 @@ imaginary part in bits 31:16 (16384 is 1.0). A mode's record is committed in one
 * A read returns the word of the committed record, never the holding register.
 
 For example, after a full load of the table, a write of only 0x8000 + 16 x 5 + 12
-(R2 of mode 5) fails and leaves mode 5 unchanged. Words of two modes written in turn
-(mode 100 word 0, mode 1500 word 0, mode 100 word 1, ...) make both word-3 writes fail.
+(R2 of mode 5) fails and leaves mode 5 unchanged. Words 0, 1 and 2 of mode 200 followed
+by word 1 of mode 201 leave only that one word held, so a word-3 write of either mode
+then fails. Words of two modes written in turn (mode 100 word 0, mode 1500 word 0,
+mode 100 word 1, ...) make both word-3 writes fail.
 A refused access of any kind (unaligned, not ready) leaves the holding register as it
 was.
 
@@ -390,9 +394,10 @@ Where requests meet
        committed whole or not at all) and its answer is dropped. Otherwise it is not
        executed. The host cannot tell which, so it rereads what it wrote.
    * - APB access in the first cycles after ``presetn`` rises
-     - Refused with ``pslverr`` if its setup phase falls in the first four ``pclk``
-       cycles (two for the reset synchronizer, two for the ready flag's). Served
-       normally from the fifth.
+     - Refused with ``pslverr`` if its setup phase is sampled by one of the first four
+       rising ``pclk`` edges after the release (two for the reset synchronizer, two
+       for the ready flag's), provided the ready flag was high all along. An access
+       whose setup phase meets the fifth edge or a later one is served normally.
    * - APB access in the first cycle after the ready flag rises
      - Served normally.
    * - APB access during BIST and the clear after it
@@ -427,9 +432,15 @@ Memory BIST
 -----------
 
 Hold ``bist_en`` high to run the March test. The block first finishes the frames it has
-accepted, then tests all eleven macros, which takes about 20,500 cycles (200 us), and
-raises ``bist_done``. ``bist_fail`` is valid when ``bist_done`` is 1 and stays until
-``bist_en`` falls. After ``bist_en`` falls, ``bist_done`` and ``bist_fail`` return to 0,
+accepted, then tests all eleven macros and raises ``bist_done``. When the block is idle
+(no frame in the engine or in IBUF), ``bist_done`` rises at exactly the 20,508th rising
+``clk`` edge after ``bist_en`` rises (199 us). This covers the synchronizer, the quiet
+period and entry, the 20,480 March operations and the drain of the last compares. A
+``bist_en`` edge close to a ``clk`` edge can take one cycle more to pass the
+synchronizer. Every run starts from the first March element, also after an earlier run
+was stopped by ``bist_en`` falling, so it takes the same time and, on working macros,
+ends with ``bist_fail`` low. ``bist_fail`` is valid when ``bist_done`` is 1 and stays
+until ``bist_en`` falls. After ``bist_en`` falls, ``bist_done`` and ``bist_fail`` return to 0,
 the state and gain memories are cleared, and the block is ready again (STATUS readable,
 ``in_ready`` high) about 1,030 cycles later. The gains must then be loaded again.
 

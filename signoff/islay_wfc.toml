@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/islay_wfc.v"
-odb = "build/flow/final/islay_wfc.odb"
-gds = "build/flow/final/islay_wfc.gds"
+odb = "build/be/final/islay_wfc.odb"
+gds = "build/be/orfs/results/ihp-sg13g2/islay_wfc/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -59,3 +59,54 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["u_*.u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty sets max_capacitance 6.4e-14 pF on A_DOUT, below any pin load; the read register sits beside the macro and the SDC holds the net to its own limit"
+
+# A stuck SRAM bit must fail the memory BIST run
+[[fault]]
+patch = "tests/faults/stuck_sram_bit.patch"
+fails = "bench:run/test=bist"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch where a scan chain passes from the clk tree to the pclk tree, transparent only in shift"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.meta_q_reg", "u_rst_core.sync_q_reg"]
+reason = "core reset, asserted asynchronously and released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.meta_q_reg", "u_rst_apb.sync_q_reg"]
+reason = "APB reset, asserted asynchronously and released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_q_reg", "u_cdc.ack_q_reg", "u_ctrl.core_ready_q_reg"]
+reason = "request and acknowledge levels of the four-phase APB handshake, and the core's ready flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+reason = "asynchronous BIST request pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_addr_q*", "u_cdc.req_wdata_q*", "u_cdc.req_write_q_reg"]
+reason = "request address, data and direction, loaded only while the handshake is idle and sampled in clk after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rsp_rdata_q*", "u_cdc.rsp_error_q_reg"]
+reason = "response data and error, loaded before the acknowledge rises and sampled in pclk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.prdata_q*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "scan_out repeats the last flop of a chain and carries no function outside shift, where both clocks are in phase"

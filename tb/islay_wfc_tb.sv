@@ -21,6 +21,11 @@ module islay_wfc_tb;
   localparam real PCLK_PERIOD_NS = 40.0;
   localparam int PRESET_PCLK_CYCLES = 2;
 
+  // Exact timing at the ports, as the interface description gives it (LANES = 1)
+  localparam longint FRAME_LATENCY = 58_629;
+  localparam longint BIST_DONE_EDGE = 20_508;
+  localparam int REFUSED_EDGES_AFTER_PRESET = 4;
+
   // Fill patterns that show a short vector file
   localparam logic [63:0] UNLOADED_BEAT = 64'hDEAD_F00D_0BAD_CAFE;
   localparam logic [127:0] UNLOADED_RECORD = {4{32'hDEAD_F00D}};
@@ -538,6 +543,28 @@ module islay_wfc_tb;
       bist_clear_end_cycle = cycle + CLEAR_CYCLES;
   end
 
+  // BIST status outputs hold for three cycles after each change, which their multicycle
+  // constraint relies on; a change forced by rst_n is left out
+  int bist_status_age = 3;
+  logic bist_done_before = 1'b0;
+  logic bist_fail_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (monitors_on && !failed && seen_rst_n) begin
+      if (seen_bist_done !== bist_done_before || seen_bist_fail !== bist_fail_before) begin
+        if (bist_status_age < 3)
+          fail($sformatf("bist_done or bist_fail changed again %0d cycles after its last change", bist_status_age));
+        bist_status_age = 0;
+      end
+      else if (bist_status_age < 3)
+        bist_status_age++;
+    end
+    else
+      bist_status_age = 3;
+    bist_done_before = seen_bist_done;
+    bist_fail_before = seen_bist_fail;
+  end
+
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
     rst_events++;
@@ -872,6 +899,14 @@ module islay_wfc_tb;
       fail($sformatf("%s: LATENCY reads %0d cycles, the bench measured %0d", what, data, measured));
   endtask
 
+  // With out_ready held high and the engine idle when the frame arrives, the schedule has no
+  // free cycle, so the latency is one exact figure
+  task automatic check_frame_latency(input longint measured, input string what);
+    if (measured != FRAME_LATENCY)
+      fail($sformatf("%s: %0d cycles from the last input beat to the last output beat, the interface gives exactly %0d",
+                     what, measured, FRAME_LATENCY));
+  endtask
+
   function automatic longint last_frame_latency();
     return out_last_cycle[out_last_cycle.size() - 1] - last_in_cycle;
   endfunction
@@ -911,6 +946,7 @@ module islay_wfc_tb;
     check_saturation(saturation, "after the smoke frame");
     check_latency_register(last_frame_latency(), "after the smoke frame");
     $display("smoke frame: latency %0d cycles", last_frame_latency());
+    check_frame_latency(last_frame_latency(), "smoke frame");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -945,6 +981,7 @@ module islay_wfc_tb;
       longint frame_latency;
       frame_latency = out_last_cycle[f] - good_in_last_cycle[f];
       $display("workload frame %0d: first input beat at cycle %0d, latency %0d cycles", f, good_in_first_cycle[f], frame_latency);
+      check_frame_latency(frame_latency, $sformatf("workload frame %0d", f));
       if (frame_latency > latency)
         latency = frame_latency;
     end
@@ -1004,9 +1041,12 @@ module islay_wfc_tb;
   // ---------------------------------------------------------------------------------------------
   // backpressure
 
+  // The second frame waits in IBUF through the stall, so its age passes 2^19 cycles before
+  // the engine takes it, and LATENCY must still match the ports
   task automatic test_backpressure();
+    localparam int STALL_CYCLES = 1 << 19;
     int saturation;
-    watchdog_cycles = 700_000;
+    watchdog_cycles = 1_400_000;
     load_stimulus("smoke", 0, 0);
     load_expected("smoke", "00", 0);
     load_gain_file("smoke", "gains.hex", 0);
@@ -1030,7 +1070,7 @@ module islay_wfc_tb;
         stall_beat = 300 + random_below(200);
         wait (frames_out == 0 && out_beat >= stall_beat);
         ready_stall = 1'b1;
-        repeat (5000) @(posedge clk);
+        repeat (STALL_CYCLES) @(posedge clk);
         ready_stall = 1'b0;
       end
     join
@@ -1038,6 +1078,9 @@ module islay_wfc_tb;
     read_expect(ADDR_FRAMES, 32'd2, "after the backpressure frames");
     model_saturation("smoke", "00", saturation);
     check_saturation(2 * saturation, "after the backpressure frames");
+    $display("backpressure: the second frame took %0d cycles from its last input beat to its last output beat",
+             out_last_cycle[1] - good_in_last_cycle[1]);
+    check_latency_register(out_last_cycle[1] - good_in_last_cycle[1], "after the second frame, which waited through the stall");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1195,6 +1238,17 @@ module islay_wfc_tb;
     write_expect(gain_address(1500, 3), record_word(other, 3), APB_ERROR, "word 3 of interleaved mode 1500");
     check_gain_record(100, 128'h0, "interleaved mode 100");
     check_gain_record(1500, 128'h0, "interleaved mode 1500");
+
+    // one word of another mode restarts the record, even after all of words 0 to 2
+    activity = "record restarted by another mode";
+    record = random_record();
+    for (int w = 0; w < 3; w++)
+      write_expect(gain_address(200, w), record_word(record, w), APB_OKAY, "words 0 to 2 of mode 200");
+    write_expect(gain_address(201, 1), 32'h0BAD_0001, APB_OKAY, "word 1 of mode 201");
+    write_expect(gain_address(201, 3), 32'h0BAD_0003, APB_ERROR, "word 3 of mode 201 with only its word 1 held");
+    write_expect(gain_address(200, 3), record_word(record, 3), APB_ERROR, "word 3 of mode 200 after mode 201 restarted the record");
+    check_gain_record(200, 128'h0, "mode 200 after its record was restarted");
+    check_gain_record(201, 128'h0, "mode 201 with only word 1 held");
 
     // words in any order within one mode; a read returns the committed record, not the holding register
     activity = "record written out of order";
@@ -1634,6 +1688,27 @@ module islay_wfc_tb;
       end
     end
     check_whole_gain_table("gain table after the presetn cases");
+
+    // presetn released a quarter period after a pclk edge, with the core ready all along.
+    // A read whose setup phase meets one of the first four edges after the release is
+    // refused, from the fifth on it is served.
+    for (int edge_index = 1; edge_index <= 7; edge_index++) begin
+      apb_result_t want;
+      string what;
+      what = $sformatf("read of ID with its setup phase at pclk edge %0d after presetn", edge_index);
+      activity = what;
+      want = (edge_index <= REFUSED_EDGES_AFTER_PRESET) ? APB_ERROR : APB_OKAY;
+      @(pclk_drive);
+      presetn = 1'b0;
+      repeat (PRESET_PCLK_CYCLES) @(pclk_drive);
+      presetn = 1'b1;
+      repeat (edge_index - 1) @(pclk_drive);
+      apb_read(ADDR_ID, data, result);
+      if (result != want)
+        fail($sformatf("%s: %s, expected %s", what, result_name(result), result_name(want)));
+      if (result == APB_OKAY && data !== ID_VALUE)
+        fail($sformatf("%s: ID reads %h", what, data));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1650,6 +1725,26 @@ module islay_wfc_tb;
       fail($sformatf("%s: bist_fail is %b when bist_done rises", what, seen_bist_fail));
   endtask
 
+  // bist_done rose at the edge before the one that found it high. bist_rise_cycle is the
+  // edge just before bist_en rose.
+  task automatic check_bist_length(input string what);
+    longint done_edge;
+    done_edge = cycle - 1 - bist_rise_cycle;
+    $display("bist: %s, bist_done rose at clk edge %0d after bist_en", what, done_edge);
+    if (done_edge != BIST_DONE_EDGE)
+      fail($sformatf("%s: bist_done rose at clk edge %0d after bist_en, the interface gives exactly %0d",
+                     what, done_edge, BIST_DONE_EDGE));
+  endtask
+
+  task automatic enter_bist_while_idle(input string what);
+    activity = what;
+    wait_inside_clk_cycle();
+    bist_en = 1'b1;
+    bist_rise_cycle = cycle;
+    refuse_from = $realtime + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
+    refuse_until = 1.0e15;
+  endtask
+
   task automatic leave_bist(input string what);
     activity = what;
     wait_inside_clk_cycle();
@@ -1661,6 +1756,7 @@ module islay_wfc_tb;
   endtask
 
   task automatic test_bist();
+    localparam int BIST_STOP_EDGE = 20_000;
     localparam int ZERO = 0;
     localparam int RECORDS = 64;
     logic [127:0] record;
@@ -1681,12 +1777,7 @@ module islay_wfc_tb;
     power_on_reset();
 
     // BIST entered while idle, a frame offered during it
-    activity = "BIST while idle";
-    wait_inside_clk_cycle();
-    bist_en = 1'b1;
-    bist_rise_cycle = cycle;
-    refuse_from = $realtime + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
-    refuse_until = 1.0e15;
+    enter_bist_while_idle("BIST while idle");
     repeat (8) @(posedge clk);
     expect_frame(ZERO);
     send_frame_in_background(ZERO);
@@ -1695,6 +1786,7 @@ module islay_wfc_tb;
       write_expect(gain_address(300, w), 32'h1234_5678, APB_ERROR, "gain write during BIST");
     read_refused(ADDR_STATUS, "STATUS during BIST");
     wait_bist_done("BIST while idle");
+    check_bist_length("BIST entered while idle");
     if (in_beats_sent != 0)
       fail("an input beat was taken during BIST");
     repeat (100) @(posedge clk);
@@ -1705,6 +1797,23 @@ module islay_wfc_tb;
     check_gain_record(300, 128'h0, "gain record refused during BIST");
     wait_frames_done("frame after BIST with no gains");
     read_expect(ADDR_FRAMES, 32'd1, "FRAMES after the frame that waited for BIST");
+
+    // BIST stopped in the last March element of the second background, where the sequencer
+    // stops with a read pending. The next BIST must start over from its first element, take
+    // the full length and pass.
+    enter_bist_while_idle("BIST stopped before bist_done");
+    repeat (BIST_STOP_EDGE) begin
+      @(posedge clk);
+      if (seen_bist_done !== 1'b0 || seen_bist_fail !== 1'b0)
+        fail($sformatf("bist_done and bist_fail are %b%b before the March test can have finished", seen_bist_done, seen_bist_fail));
+    end
+    leave_bist("stopping BIST before bist_done");
+    wait_core_ready("after the stopped BIST");
+    enter_bist_while_idle("BIST after a stopped one");
+    wait_bist_done("BIST after a stopped one");
+    check_bist_length("BIST after a stopped one");
+    leave_bist("leaving the BIST that followed a stopped one");
+    wait_core_ready("after the BIST that followed a stopped one");
 
     // BIST requested while a frame is in the engine
     activity = "BIST requested during a frame";
