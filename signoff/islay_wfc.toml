@@ -110,3 +110,10 @@ from = ["u_apb.prdata_q*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "scan_out repeats the last flop of a chain and carries no function outside shift, where both clocks are in phase"
+
+# Scan is added on the netlist after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, eight chains and a lockup latch are added after synthesis and placement"

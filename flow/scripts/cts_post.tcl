@@ -13,7 +13,7 @@ proc ::islay_latency {pin corner} {
   return [expr {[dict get $times clk $corner] * 1e9}]
 }
 
-# Leaf buffers and clock gates moved to even out the tree's branches
+# Branches of the tree evened out
 source $::env(ISLAY_FLOW_DIR)/scripts/cts_balance.tcl
 set tree [::islay_tree $block]
 utl::info FLW 942 "[llength $tree] buffered nets in the clk tree ahead of the clock gates"

@@ -46,5 +46,22 @@ foreach corner {slow fast} {
   set path [lindex [find_timing_paths -path_delay max -from [get_pins *u_macro/A_CLK] -scenes $corner -group_path_count 1 -sort_by_slack] 0]
   puts [format "FIGURE sram_read_setup_%s_ns %.3f" $corner [get_property $path slack]]
 }
+# Stream port registers against the mean
+set registers {}
+foreach pin [concat [get_fanout -from [get_ports {in_valid in_last in_data[*] out_ready}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {in_ready out_valid out_last out_data[*]}] -startpoints_only -flat]] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} { dict set registers [$inst getName] 1 }
+}
+foreach corner {slow fast} {
+  set mean [expr {[dict get $means $corner] * 1e9}]
+  set worst 0.0
+  foreach cell [dict keys $registers] {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $cell/CLK] vertices] 0] rise 1]
+    set offset [expr {[dict get $times clk $corner] * 1e9 - $mean}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  puts [format "FIGURE port_register_offset_%s_ns %.3f over %d registers" $corner $worst [dict size $registers]]
+}
 report_clock_skew -setup
 report_design_area
