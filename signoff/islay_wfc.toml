@@ -90,11 +90,6 @@ from = ["u_cdc.req_q_reg", "u_cdc.ack_q_reg", "u_ctrl.core_ready_q_reg"]
 reason = "request and acknowledge levels of the four-phase APB handshake, and the core's ready flag, each into a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["bist_en"]
-reason = "asynchronous BIST request pin into its two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.req_addr_q*", "u_cdc.req_wdata_q*", "u_cdc.req_write_q_reg"]
 reason = "request address, data and direction, loaded only while the handshake is idle and sampled in clk after the synchronized request rises"
