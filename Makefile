@@ -8,6 +8,7 @@ all: model bench
 
 include model/Makefile.fragment
 -include flow/Makefile.flow
+-include flow/Makefile.backend
 -include signoff/Makefile.own
 
 # Sign-off groups that need only the sources

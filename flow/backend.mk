@@ -10,7 +10,6 @@ export ISLAY_SDC = $(ISLAY_FLOW_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_sram_detach.tcl
 export POST_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_post.tcl
 export ISLAY_SRAM_EARLY_NS = 0.9
-export ISLAY_BALANCE_NS = 0.15
 
 # Timing repair, after the tree and at global route
 export HOLD_SLACK_MARGIN = 0.1

@@ -7,7 +7,8 @@ flow-cts flow-route flow-final flow-views``, work folder ``build/be/orfs``, 8 th
 It gave a routed GDS with no router violation and no antenna violation, and it missed
 timing after extraction by 0.14 ns. Run 2 repeated the clock tree and routing on the
 database of placement run 5, with the tree's branches balanced by a script of our own
-(work folder ``build/be/orfs2``).
+(work folder ``build/be/orfs2``). It came out worse after extraction, so run 1 is the
+routed database that the views come from, and the balance script was taken out of the flow.
 
 Clock tree
 ----------
@@ -36,7 +37,7 @@ the worst was 0.78 ns from the mean at the slow corner, against the 0.3 ns that 
 allows. Input paths then needed hold buffers at the ports.
 
 A larger cluster diameter for the clock gates (200 um) and ``-balance_levels`` each left
-the spread at about 1.2 ns. For run 2, ``cts_balance.tcl`` moves whole branches instead:
+the spread at about 1.2 ns. For run 2, a balance step moved whole branches instead:
 each buffer or clock gate whose registers all sit on one side of the mean, by more than
 0.15 ns on average, is moved with its branch to a tree net within 400 um whose latency
 differs by that offset (two passes, 7 branches). Stream port registers still more than
@@ -105,34 +106,56 @@ Routed and extracted         -0.117    -0.32     -0.136      1,614          0   
 ===========================  ========  ========  ==========  =============  ============  ===========  ==================
 
 After extraction the clock latency fell from 4.1 to 3.3 ns at the slow corner, and the
-branches moved against each other. Setup misses on four ``u_fft.din_q`` registers (-0.12
+branches moved against each other. The stream port registers are then 0.74 ns (slow) and
+0.44 ns (fast) from the mean. Setup misses on four ``u_fft.din_q`` registers (-0.12
 ns at slow, TNS -0.32 ns), and hold misses on 13 endpoints at slow and more at fast (worst
 -0.136 and -0.112 ns, TNS -3.68 ns), mostly scan data inputs (``SCD``) of the predictor's
 and the FFT's registers and a few stream input registers. Fast-corner setup keeps 3.7 ns.
 
-=======================  =========  ==========
-Stage (run 1)            Runtime    Peak memory
-=======================  =========  ==========
-Clock tree and repair    2 m 29 s   0.7 GB
-Global route and repair  15 m 24 s  1.4 GB
-Detailed route, 3 rounds 52 m 08 s  4.2 GB
-Fill cells               25 s       1.0 GB
-Final report, RCX        5 m 52 s   3.2 GB
-GDS merge                40 s       1.2 GB
-Views                    1 m 41 s   --
-=======================  =========  ==========
+========================  =========  ===========
+Stage (run 1)             Runtime    Peak memory
+========================  =========  ===========
+Clock tree and repair     2 m 29 s   0.7 GB
+Global route and repair   15 m 24 s  1.4 GB
+Detailed route, 3 rounds  52 m 08 s  4.2 GB
+Fill cells                25 s       1.0 GB
+Final report, RCX         5 m 52 s   3.2 GB
+GDS merge                 40 s       1.2 GB
+Views                     1 m 41 s   --
+========================  =========  ===========
 
 Run 2 ran beside run 1 on the same eight cores, so its times are longer: 3 m 36 s for the
-tree and 24 m 44 s for global routing.
+tree, 24 m 44 s for global routing and 43 m 51 s for detailed routing in three rounds.
+
+Run 2 after extraction
+----------------------
+
+Run 2 reached global route with positive slack at both corners (setup +0.043 ns, hold
++0.021 ns, 1,460 hold buffers) and routed with no router violation. Its third antenna
+round left one net over the limit, which the flow's two repair rounds did not clear::
+
+    Net: u_mbist.element_q\[0\]
+      Cumulative area ratio:  294.08
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+With the extracted parasitics it missed setup by 0.51 ns at slow (TNS -4.56 ns) and hold
+by 0.21 ns (slow) and 0.10 ns (fast), with -0.10 ns at an SRAM input, and the port
+registers were 0.41 ns (slow) and 0.22 ns (fast) from the mean. The balance step chose
+branches by latencies from placement parasitics, which overstate the clock wires by about
+a fifth (4.2 against 3.4 ns of register latency), and it moved branches up to 400 um. The
+offsets that it corrected did not hold once the wires were extracted. A balance of this
+kind needs latencies from global-route or extracted parasitics and a shorter reach.
 
 Not done and open
 -----------------
 
 - Run 1 misses setup by 0.12 ns and hold by 0.14 ns after extraction. No timing ECO on the
   routed database was run.
-- The port-register skew of run 1 (0.78 ns) fails sign-off's limit. Run 2's balance
-  brings it to 0.19 and 0.27 ns with placement parasitics; it was not measured after
-  extraction at the time of writing.
+- The port-register skew of run 1 (0.74 ns after extraction) fails sign-off's 0.3 ns.
+  Run 2's balance did not hold after extraction (0.41 ns) and cost setup.
+- The tree's clock gates sit on a tree of their own over the whole die, which gives 3.3 ns
+  of latency after extraction and the skew above. A tree built with the gates as ordinary
+  sinks, or a trunk of our own, was not tried.
 - KLayout DRC, LVS and ``signoff run`` were not run on either GDS. The router's own check
   is clean.
 - The SPEF has 88 warnings of the form ``pin scan_lockup_6:32 not found``: a net of the
@@ -140,5 +163,7 @@ Not done and open
   are not read.
 - The timing views rest on the platform's single extraction rule set, not on separate
   minimum and maximum RC.
-- Only the ``func``-like flow SDC was used for repair. The ``mbist`` and ``shift`` modes
-  were not timed here.
+- Repair used only the flow's SDC (functional clocks with the test inputs free). The
+  ``func``, ``mbist`` and ``shift`` sign-off modes were not timed here.
+- The flow's final report shows 2.5 to 2.6% static drop on VDD and VSS with its own
+  default activity. That is not the peak workload of the specification and was not judged.

@@ -5,4 +5,7 @@ synth_lanes1,uncommitted,synthesis,,,,,,565281
 place_lanes2,uncommitted,placed,-2.366,-31.754,-0.691,,,807279
 place_timing_driven,uncommitted,placed,0.553,0.000,-0.700,,,677486
 place_repair,uncommitted,placed,-0.038,-0.038,-0.708,,,685230
-place_ci,uncommitted,placed,-0.038,-0.038,-0.708,,,685230
+place_ci,d86de01,placed,-0.038,-0.038,-0.708,,,685230
+route_run1_global,05b7d92,global route,0.044,0.000,-0.019,0,,3717086
+route_run1,05b7d92,routed and extracted (flow),-0.117,-0.320,-0.136,0,0,3717375
+signoff_run1,9f8d637,sign-off on route_run1,-0.777,-9.133,-0.126,0,,3717375

@@ -13,9 +13,23 @@ proc ::islay_latency {pin corner} {
   return [expr {[dict get $times clk $corner] * 1e9}]
 }
 
-# Branches of the tree evened out
-source $::env(ISLAY_FLOW_DIR)/scripts/cts_balance.tcl
-set tree [::islay_tree $block]
+# Buffered nets of the clk tree ahead of every clock gate, with their drivers
+set tree {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set inst [$load getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      lappend tree [list [$output getNet] [get_pins [$inst getName]/[[$output getMTerm] getName]] {*}[lrange [$output getAvgXY] 1 2]]
+      lappend queue [$output getNet]
+    }
+  }
+}
 utl::info FLW 942 "[llength $tree] buffered nets in the clk tree ahead of the clock gates"
 
 # Register latency of the tree

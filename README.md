@@ -9,12 +9,16 @@ commands. It is one flat block, `islay_wfc`, on IHP SG13G2 at 103 MHz, with elev
 
 ![Placed layout, run place_ci](runs/placed.png)
 
-The block is **not signed off**. The RTL and bench are complete and the flow reaches a
-placed database in CI; routing, the full sign-off run and the hand-off views are open.
+The block is **not signed off**. The RTL and bench are complete, the flow reaches a
+placed database in CI, and a first routed GDS (run `route_run1`) has been through one
+`signoff` run, which found the misses listed in signoff/pending.
 
 ## Targets and results
 
-Figures come from commit `d86de01` unless the row says otherwise, and from the run named.
+Each figure names the run that made it. Bench and synthesis figures come from commit
+`c29e22f` and later, placement from `d86de01` (run `place_ci`, which CI repeats), routing
+from the scripts of `05b7d92` (run `route_run1`) and sign-off from `9f8d637` (run
+`signoff_run1`, `signoff run` on route_run1's database).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,29 +27,36 @@ Figures come from commit `d86de01` unless the row says otherwise, and from the r
 | Cells, planned about 32,000 | 64,000 ceiling | 30,070 (36,725 with ABC buffers) | `synth_lanes1` |
 | Lane count | 1 to 2 | 1 (two lanes give 39,038 cells) | `synth_lanes2` |
 | Placed setup slack, slow corner, func and mbist | -0.49 ns | -0.038 ns (TNS -0.038 ns) | `place_ci` |
-| Placed setup slack, shift | -0.49 ns | +2.840 ns | `place_ci` |
-| Utilization at 1.6:1, long side south | 52% | 49.4% placed | `place_ci` |
+| Setup slack after routing, every mode, slow corner | 0 ns | -0.777 ns (func, mbist) | `signoff_run1` |
+| Hold slack after routing, every mode, both corners | 0 ns | -0.126 ns slow, -0.115 ns fast | `signoff_run1` |
+| Port register skew from the mean clock arrival | 0.5 ns | 0.77 ns | `signoff_run1` |
+| Global route overflow | 0 | 0 | `route_run1` |
+| Router violations and antennas | 0 | 0 and 0 | `route_run1`, `signoff_run1` |
+| Utilization at 1.6:1, long side south | 52% | 51% routed (49.4% placed) | `route_run1` |
 | Outline | 1.6:1 | die 3,428.25 x 2,154.60 um, core 3,408.00 x 2,131.92 um | `place_ci` |
-| Bench on RTL, 11 runs | pass | pass, 26 s of simulation | signoff `bench` |
-| Line and branch coverage | 90% | pass | signoff `coverage` |
-| Mutants caught, all modules / control | 85% / 70% | 76.7% / 70% | signoff `mutants` |
-| Setup and hold in every mode at both corners after routing | 0 ns | not run | |
-| Static IR drop per rail at 1.25 times peak power | 2% | not run | |
-| Supply current density | 70% of the LEF's DC limit | not run | |
-| DRC and LVS | clean | not run | |
+| Bench on RTL, 11 runs | pass | pass, 22.5 s of simulation | signoff `bench` |
+| Line and branch coverage | 90% | 98.9% and 98.1% | signoff `coverage` |
+| Mutants caught, all modules / control | 85% / 70% | 83.3% / 90% | signoff `mutants` |
+| Equivalence, final netlist against synthesis | proved | proved | `signoff_run1` |
+| Power of the workload's busy span | planned 100 mW | 42.5 mW | `signoff_run1` |
+| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.55% VDD, 0.58% VSS | `signoff_run1` |
+| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 40.7% (VSS Metal1 followpin) | `signoff_run1`, signoff/scripts/current_density.py |
+| DRC and LVS | clean | not yet measured | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/specification.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the bit-exact
 reference model and its vectors, the RTL of every unit, the self-checking testbench with
-eleven runs, constraints by mode, synthesis with clock gating, scan insertion with eight
-balanced chains, the floorplan, pins and power grid, and placement.
+eleven runs, constraints by mode with a written reason for every exception, synthesis
+with clock gating, eight balanced scan chains, the floorplan, pins and power grid,
+placement, the clock tree with an early SRAM clock, and a first routed GDS.
 
-Open: the clock tree, routing, GDS and hand-off views; the full `signoff` run in every
-mode and corner; three mutant survivors short of the bar; placed utilization below 52%
-after the move to one lane (the core height must drop to about 2,058 um). Each known
-miss stands in signoff/pending.
+Open, each in signoff/pending with its figure: setup and hold after extraction (no
+timing ECO yet), clock skew at the stream port registers, slew on the BIST broadcast and
+load on the SRAM outputs, five mutant survivors. Not yet run to a result: DRC, LVS, the scan shift and reset scripts on the final netlist, the
+hand-off views from make, and `make signoff` as one command. The block is flat, so flat
+timing across levels does not apply. RTL freeze has not been declared.
 
 ## Tools
 
