@@ -17,3 +17,20 @@ bench:
 
 check:
 	bash signoff/check.sh
+
+# Routed database with the lockup nets named apart, as sign-off reads it
+FINAL_ODB := build/be/final/islay_wfc.odb
+$(FINAL_ODB): build/be/orfs/results/ihp-sg13g2/islay_wfc/base/6_final.odb flow/scripts/final_names.tcl
+	mkdir -p $(@D)
+	FINAL_IN=$< FINAL_OUT=$@ openroad -no_init -no_splash -exit flow/scripts/final_names.tcl
+
+# Every level from a clean checkout to GDS, then the sign-off and the own scripts
+.PHONY: signoff
+signoff:
+	$(MAKE) -f flow/Makefile.flow flow-place
+	$(MAKE) flow-final flow-views
+	$(MAKE) $(FINAL_ODB)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  $(MAKE) own-checks OWN_FINAL_ODB=$(FINAL_ODB) OWN_LAYOUT=$(FINAL_ODB) \
+	    OWN_IR_DIR=build/signoff/islay_wfc/ir || status=1; \
+	  exit $$status
