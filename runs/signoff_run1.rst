@@ -78,6 +78,9 @@ on Via1 to Via4 and 3.4% on TopVia1.
 Not run or not finished
 -----------------------
 
-DRC and LVS had not finished when this record was written. No timing ECO was run, and
+LVS passed, with the SRAMs as the kit's black boxes. The KLayout DRC deck (main and extra
+rules, tiled over the 7.3 mm2 core) had not finished after 40 minutes and gave no result.
+On the final netlist the project's scan shift passed through all eight chains (697 to
+698 flops, one lockup latch) and the reset script found no unknown control output. No timing ECO was run, and
 the fast-corner SRAM clock is only 0.25 to 0.3 ns early on two macros against the
 0.45 ns planned.

@@ -41,7 +41,10 @@ from the scripts of `05b7d92` (run `route_run1`) and sign-off from `9f8d637` (ru
 | Power of the workload's busy span | planned 100 mW | 42.5 mW | `signoff_run1` |
 | Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.55% VDD, 0.58% VSS | `signoff_run1` |
 | Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 40.7% (VSS Metal1 followpin) | `signoff_run1`, signoff/scripts/current_density.py |
-| DRC and LVS | clean | not yet measured | |
+| LVS | clean | clean (the SRAMs as the kit's black boxes) | `signoff_run1` |
+| DRC, the kit's KLayout deck | clean | not finished in this run | |
+| Scan shift through every chain, final netlist | pass | pass, 8 chains of 697 to 698 flops | `make own-scan` on route_run1 |
+| No unknown control output after reset, final netlist | pass | pass | `make own-reset` on route_run1 |
 
 ## What is closed and what is open
 
