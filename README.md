@@ -57,8 +57,9 @@ placement, the clock tree with an early SRAM clock, and a first routed GDS.
 
 Open, each in signoff/pending with its figure: setup and hold after extraction (no
 timing ECO yet), clock skew at the stream port registers, slew on the BIST broadcast and
-load on the SRAM outputs, five mutant survivors. Not yet run to a result: DRC, LVS, the scan shift and reset scripts on the final netlist, the
-hand-off views from make, and `make signoff` as one command. The block is flat, so flat
+load on the SRAM outputs, five mutant survivors. Not yet run to a result: DRC (the deck had not finished when the
+run ended), the hand-off views as committed rebuilt views, and `make signoff` as one
+command. The block is flat, so flat
 timing across levels does not apply. RTL freeze has not been declared.
 
 ## Tools
