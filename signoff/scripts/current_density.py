@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_sim import CheckError, kit_path  # noqa: E402
+from gate_sim import CheckError, kit_path, verdict  # noqa: E402
 
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
@@ -248,15 +248,12 @@ def main():
     parser.add_argument("--work", default="build/own/current")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    try:
+
+    def run():
         lef = args.lef or kit_path("sg13g2_stdcell", "lef", "sg13g2_tech.lef")
-        failures = check(args.ir, args.layout, lef, args.nets, args.factor, args.share, args.work, args.timeout)
-    except CheckError as error:
-        failures = [f"cannot run: {error}"]
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("CURRENT DENSITY FAIL" if failures else "CURRENT DENSITY PASS")
-    return 1 if failures else 0
+        return check(args.ir, args.layout, lef, args.nets, args.factor, args.share, args.work, args.timeout)
+
+    return verdict("CURRENT DENSITY", run)
 
 
 if __name__ == "__main__":

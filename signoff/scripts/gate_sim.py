@@ -8,6 +8,18 @@ class CheckError(Exception):
     """A check that cannot run, which counts as a failure."""
 
 
+def verdict(label, run):
+    """Run a check, print each failure and the verdict line, and give the exit code."""
+    try:
+        failures = run()
+    except CheckError as error:
+        failures = [f"cannot run: {error}"]
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print(f"{label} FAIL" if failures else f"{label} PASS")
+    return 1 if failures else 0
+
+
 # Netlist
 
 _TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+)|(\S)")

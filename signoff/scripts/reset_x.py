@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_sim import CheckError, Netlist, cell_models, run_icarus  # noqa: E402
+from gate_sim import CheckError, verdict, Netlist, cell_models, run_icarus  # noqa: E402
 
 CLK_NS = 9.708
 PCLK_NS = 40.0
@@ -127,14 +127,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=1500, help="clk cycles checked after reset")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
-    try:
-        failures = check(args.netlist, args.work, args.cycles, args.timeout)
-    except CheckError as error:
-        failures = [f"cannot run: {error}"]
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("RESET X FAIL" if failures else "RESET X PASS")
-    return 1 if failures else 0
+    return verdict("RESET X", lambda: check(args.netlist, args.work, args.cycles, args.timeout))
 
 
 if __name__ == "__main__":

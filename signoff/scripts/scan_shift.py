@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_sim import CheckError, Netlist, cell_models, cell_outputs, run_icarus  # noqa: E402
+from gate_sim import CheckError, verdict, Netlist, cell_models, cell_outputs, run_icarus  # noqa: E402
 
 CHAINS = 8
 HALF_PERIOD_NS = 20
@@ -229,14 +229,7 @@ def main():
     parser.add_argument("--extra", type=int, default=16, help="pattern bits beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
-    try:
-        failures = check(args.netlist, args.work, args.extra, args.timeout)
-    except CheckError as error:
-        failures = [f"cannot run: {error}"]
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("SCAN SHIFT FAIL" if failures else "SCAN SHIFT PASS")
-    return 1 if failures else 0
+    return verdict("SCAN SHIFT", lambda: check(args.netlist, args.work, args.extra, args.timeout))
 
 
 if __name__ == "__main__":

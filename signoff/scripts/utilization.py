@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_sim import CheckError  # noqa: E402
+from gate_sim import CheckError, verdict  # noqa: E402
 
 TARGET_PCT = 52.0
 TOLERANCE_PCT = 0.5
@@ -107,14 +107,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="percentage points either side")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
-    try:
-        failures = check(args.layout, args.work, args.tolerance, args.timeout, args.core)
-    except CheckError as error:
-        failures = [f"cannot run: {error}"]
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("UTILIZATION FAIL" if failures else "UTILIZATION PASS")
-    return 1 if failures else 0
+    return verdict("UTILIZATION", lambda: check(args.layout, args.work, args.tolerance, args.timeout, args.core))
 
 
 if __name__ == "__main__":
