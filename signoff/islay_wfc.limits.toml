@@ -61,3 +61,10 @@ max = 60000
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 68000
+
+# Outline, fixed at RTL freeze: 52% utilization at 1.61:1 with the long side south gives a
+# die of 3,428.25 x 2,128.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 7290000
+max = 7300000
