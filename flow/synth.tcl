@@ -31,6 +31,13 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$lanes_args {*}$::env(
 setattr -unset init
 hierarchy -check -top $top
 
+# Flip-flops held apart until mapping
+# opt_merge joins flip-flops that have equal inputs, such as the BIST broadcast copies, and
+# the sign-off comparison with the RTL then cannot pair their registers. Keep is cleared
+# after dfflibmap, where opt_merge leaves library cells alone, so unused flops still go.
+opt_clean
+setattr -set keep 1 t:\$*dff*
+
 # Generic synthesis, flat
 synth -flatten -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -run fine:check
@@ -61,6 +68,7 @@ opt -purge
 # Flip-flops and latches
 techmap -map $platform/cells_latch.v
 dfflibmap -liberty $slow_lib {*}$dont_use_args
+setattr -unset keep
 opt
 
 # Logic mapping for delay at the slow corner

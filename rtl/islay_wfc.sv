@@ -244,13 +244,12 @@ module islay_wfc #(
   logic [63:0] gn2_rdata;
   logic [63:0] gn3_rdata;
 
-  // BIST broadcast
-  logic        bist_men;
-  logic        bist_wen;
-  logic        bist_ren;
-  logic [9:0]  bist_addr;
-  logic [63:0] bist_din;
-  logic [63:0] bist_bm;
+  // BIST broadcast, one copy per macro row: IBUF, frame buffers, layer states, gains
+  logic [3:0]      bist_men;
+  logic [3:0]      bist_wen;
+  logic [3:0]      bist_ren;
+  logic [3:0][9:0] bist_addr;
+  logic [3:0][1:0] bist_pattern;
 
   wfc_reset_sync u_rst_core (
     .clk       (clk),
@@ -660,8 +659,7 @@ module islay_wfc #(
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
-    .bist_din     (bist_din),
-    .bist_bm      (bist_bm),
+    .bist_pattern (bist_pattern),
     .macro_rdata  ({gn3_rdata, gn2_rdata, gn1_rdata, gn0_rdata, st1_rdata, st0_rdata,
                     fb1_rdata, fb0_rdata, fa1_rdata, fa0_rdata, ibuf_rdata}),
     .bist_done    (bist_done),
@@ -678,12 +676,12 @@ module islay_wfc #(
     .din       (ibuf_din),
     .bm        (ibuf_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
+    .bist_addr (bist_addr[0]),
+    .bist_din  ({32{bist_pattern[0]}}),
+    .bist_bm   ({64{bist_wen[0]}}),
     .dout      (ibuf_rdata)
   );
 
@@ -696,12 +694,12 @@ module islay_wfc #(
     .din       (fa0_din),
     .bm        (fa0_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_din  ({32{bist_pattern[1]}}),
+    .bist_bm   ({64{bist_wen[1]}}),
     .dout      (fa0_rdata)
   );
 
@@ -714,12 +712,12 @@ module islay_wfc #(
     .din       (fa1_din),
     .bm        (fa1_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_din  ({32{bist_pattern[1]}}),
+    .bist_bm   ({64{bist_wen[1]}}),
     .dout      (fa1_rdata)
   );
 
@@ -732,12 +730,12 @@ module islay_wfc #(
     .din       (fb0_din),
     .bm        (fb0_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_din  ({32{bist_pattern[1]}}),
+    .bist_bm   ({64{bist_wen[1]}}),
     .dout      (fb0_rdata)
   );
 
@@ -750,12 +748,12 @@ module islay_wfc #(
     .din       (fb1_din),
     .bm        (fb1_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_din  ({32{bist_pattern[1]}}),
+    .bist_bm   ({64{bist_wen[1]}}),
     .dout      (fb1_rdata)
   );
 
@@ -768,12 +766,12 @@ module islay_wfc #(
     .din       (st0_din),
     .bm        (st0_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
+    .bist_addr (bist_addr[2]),
+    .bist_din  ({32{bist_pattern[2]}}),
+    .bist_bm   ({64{bist_wen[2]}}),
     .dout      (st0_rdata)
   );
 
@@ -786,12 +784,12 @@ module islay_wfc #(
     .din       (st1_din),
     .bm        (st1_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
+    .bist_addr (bist_addr[2]),
+    .bist_din  ({32{bist_pattern[2]}}),
+    .bist_bm   ({64{bist_wen[2]}}),
     .dout      (st1_rdata)
   );
 
@@ -804,12 +802,12 @@ module islay_wfc #(
     .din       (gn0_din),
     .bm        (gn0_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_din  ({32{bist_pattern[3]}}),
+    .bist_bm   ({64{bist_wen[3]}}),
     .dout      (gn0_rdata)
   );
 
@@ -822,12 +820,12 @@ module islay_wfc #(
     .din       (gn1_din),
     .bm        (gn1_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_din  ({32{bist_pattern[3]}}),
+    .bist_bm   ({64{bist_wen[3]}}),
     .dout      (gn1_rdata)
   );
 
@@ -840,12 +838,12 @@ module islay_wfc #(
     .din       (gn2_din),
     .bm        (gn2_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_din  ({32{bist_pattern[3]}}),
+    .bist_bm   ({64{bist_wen[3]}}),
     .dout      (gn2_rdata)
   );
 
@@ -858,12 +856,12 @@ module islay_wfc #(
     .din       (gn3_din),
     .bm        (gn3_bm),
     .bist_mode (bist_mode),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_din  ({32{bist_pattern[3]}}),
+    .bist_bm   ({64{bist_wen[3]}}),
     .dout      (gn3_rdata)
   );
 

@@ -1,8 +1,8 @@
 // March C- memory BIST for all eleven SRAMs in parallel through their BIST ports. The
 // sequencer runs the six March elements once with background 0 and once with
-// 0x5555_5555_5555_5555, one operation per cycle. Operations pass through one broadcast
-// register before they fan out, and each macro group compares its read data two cycles
-// later against its own copy of the expected pattern.
+// 0x5555_5555_5555_5555, one operation per cycle. Each macro group (one macro row as
+// placed) gets the operation from its own broadcast register, and compares its read data
+// two cycles later against its own copy of the expected pattern.
 module wfc_mbist (
   input  logic          clk,
   input  logic          rst_n,
@@ -12,12 +12,11 @@ module wfc_mbist (
   output logic          bist_exited,
   output logic          bist_mode_q,
 
-  output logic          bist_men,
-  output logic          bist_wen,
-  output logic          bist_ren,
-  output logic [9:0]    bist_addr,
-  output logic [63:0]   bist_din,
-  output logic [63:0]   bist_bm,
+  output logic [3:0]       bist_men,
+  output logic [3:0]       bist_wen,
+  output logic [3:0]       bist_ren,
+  output logic [3:0][9:0]  bist_addr,
+  output logic [3:0][1:0]  bist_pattern,
 
   input  logic [703:0]  macro_rdata,
 
@@ -64,13 +63,12 @@ module wfc_mbist (
   logic        done_q;
   logic        fail_q;
 
-  logic        bcast_men_q;
-  logic        bcast_wen_q;
-  logic        bcast_ren_q;
-  logic [9:0]  bcast_addr_q;
-  logic [63:0] bcast_din_q;
-  logic        bcast_check_q;
-  logic [1:0]  bcast_pattern_q;
+  logic [GROUPS-1:0]      bcast_men_q;
+  logic [GROUPS-1:0]      bcast_wen_q;
+  logic [GROUPS-1:0]      bcast_ren_q;
+  logic [9:0]             bcast_addr_q [GROUPS];
+  logic [1:0]             bcast_din_q [GROUPS];
+  logic [1:0]             bcast_pattern_q [GROUPS];
 
   logic [GROUPS-1:0]      check_d1_q;
   logic [GROUPS-1:0]      check_d2_q;
@@ -234,42 +232,41 @@ module wfc_mbist (
     end
   end
 
-  // Broadcast register
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bcast_men_q     <= 1'b0;
-      bcast_wen_q     <= 1'b0;
-      bcast_ren_q     <= 1'b0;
-      bcast_addr_q    <= '0;
-      bcast_din_q     <= '0;
-      bcast_check_q   <= 1'b0;
-      bcast_pattern_q <= '0;
-    end else begin
-      bcast_men_q     <= op_valid;
-      bcast_wen_q     <= op_valid & !op_read;
-      bcast_ren_q     <= op_valid & op_read;
-      bcast_addr_q    <= op_valid ? addr_q : '0;
-      bcast_din_q     <= (op_valid & !op_read) ? {32{op_pattern}} : '0;
-      bcast_check_q   <= op_valid & op_read;
-      bcast_pattern_q <= op_pattern;
-    end
-  end
-
-  // Expected data, one copy per macro group
+  // Broadcast registers and expected data, one copy per macro group
+  // The write data is the two-bit pattern repeated over the word, so each group registers
+  // only those two bits and fans them out to its own row.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        check_d1_q[g]   <= 1'b0;
-        check_d2_q[g]   <= 1'b0;
-        pattern_d1_q[g] <= '0;
-        pattern_d2_q[g] <= '0;
+        bcast_men_q[g]     <= 1'b0;
+        bcast_wen_q[g]     <= 1'b0;
+        bcast_ren_q[g]     <= 1'b0;
+        bcast_addr_q[g]    <= '0;
+        bcast_din_q[g]     <= '0;
+        bcast_pattern_q[g] <= '0;
+        check_d1_q[g]      <= 1'b0;
+        check_d2_q[g]      <= 1'b0;
+        pattern_d1_q[g]    <= '0;
+        pattern_d2_q[g]    <= '0;
       end else begin
-        check_d1_q[g]   <= bcast_check_q;
-        check_d2_q[g]   <= check_d1_q[g];
-        pattern_d1_q[g] <= bcast_pattern_q;
-        pattern_d2_q[g] <= pattern_d1_q[g];
+        bcast_men_q[g]     <= op_valid;
+        bcast_wen_q[g]     <= op_valid & !op_read;
+        bcast_ren_q[g]     <= op_valid & op_read;
+        bcast_addr_q[g]    <= op_valid ? addr_q : '0;
+        bcast_din_q[g]     <= (op_valid & !op_read) ? op_pattern : '0;
+        bcast_pattern_q[g] <= op_pattern;
+        check_d1_q[g]      <= bcast_ren_q[g];
+        check_d2_q[g]      <= check_d1_q[g];
+        pattern_d1_q[g]    <= bcast_pattern_q[g];
+        pattern_d2_q[g]    <= pattern_d1_q[g];
       end
     end
+
+    assign bist_men[g]     = bcast_men_q[g];
+    assign bist_wen[g]     = bcast_wen_q[g];
+    assign bist_ren[g]     = bcast_ren_q[g];
+    assign bist_addr[g]    = bcast_addr_q[g];
+    assign bist_pattern[g] = bcast_din_q[g];
   end
 
   // Comparators
@@ -285,12 +282,6 @@ module wfc_mbist (
   end
 
   assign bist_exited = exited_q;
-  assign bist_men    = bcast_men_q;
-  assign bist_wen    = bcast_wen_q;
-  assign bist_ren    = bcast_ren_q;
-  assign bist_addr   = bcast_addr_q;
-  assign bist_din    = bcast_din_q;
-  assign bist_bm     = {64{bcast_wen_q}};
   assign bist_done   = done_q;
   assign bist_fail   = fail_q;
 
