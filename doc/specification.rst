@@ -840,8 +840,10 @@ TopMetal1 strap, and the TopMetal1 straps carry it south over the whole height. 
 every macro, Metal5 straps cross its Metal4 supply pins (VDD and VDDARRAY to VDD, and
 VSS), and their pitch leaves Metal5 tracks for signals. Where a TopMetal1 strap straddles
 a macro's edge, a followpin's via stack can land beside the macro straps' own TopVia1
-array, closer than the cut spacing. The ECO stage removes such a stack
-(flow/scripts/eco_grid.tcl), and the row stays joined to the grid at every other strap.
+array, closer than the cut spacing. The grid stage removes such a stack right after the
+grid is built (flow/scripts/pdn_clearance.tcl tests TopVia1 cut spacing and Metal5
+spacing), so the router sees the final grid, and the row stays joined to the grid at
+every other strap.
 
 Peak workload
 ~~~~~~~~~~~~~

@@ -51,3 +51,6 @@ foreach {name offset} {VDD 0.0 VSS 30.0} {
     utl::info FLW 922 "$name tap $k at [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um"
   }
 }
+
+# Followpin stacks that crowd the SRAM grid's TopVia1 arrays
+source $::env(ISLAY_FLOW_DIR)/scripts/pdn_clearance.tcl
