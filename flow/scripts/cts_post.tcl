@@ -7,31 +7,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock latency of a pin at one corner, in ns, midway between early and late
-proc ::islay_latency {pin corner} {
+proc ::islay_latency {pin corner {clock clk}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times clk $corner]} { return "" }
-  return [expr {[dict get $times clk $corner] * 1e9}]
+  if {![dict exists $times $clock $corner]} { return "" }
+  return [expr {[dict get $times $clock $corner] * 1e9}]
 }
 
-# Buffered nets of the clk tree ahead of every clock gate, with their drivers
-set tree {}
-set queue [list [$block findNet clk]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach load [$net getITerms] {
-    if {[$load getIoType] ne "INPUT"} continue
-    set inst [$load getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-      lappend tree [list [$output getNet] [get_pins [$inst getName]/[[$output getMTerm] getName]] {*}[lrange [$output getAvgXY] 1 2]]
-      lappend queue [$output getNet]
+# Buffered nets of a clock's tree ahead of every clock gate, with their drivers
+proc ::islay_tree_of {clock} {
+  set tree {}
+  set queue [list [[ord::get_db_block] findNet $clock]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set inst [$load getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        lappend tree [list [$output getNet] [get_pins [$inst getName]/[[$output getMTerm] getName]] {*}[lrange [$output getAvgXY] 1 2]]
+        lappend queue [$output getNet]
+      }
     }
   }
+  utl::info FLW 942 "[llength $tree] buffered nets in the $clock tree ahead of the clock gates"
+  return $tree
 }
-utl::info FLW 942 "[llength $tree] buffered nets in the clk tree ahead of the clock gates"
+set tree [::islay_tree_of clk]
 
 # Clock source of each register: the first cell above its clock pin that is not a tree
 # buffer, a clock gate or the clk port. Every re-hang below must keep it.
@@ -151,11 +155,11 @@ proc ::islay_hang {clock_pin target skip} {
 }
 
 # Latency at each tree net's driver, at the slow corner
-proc ::islay_measure_tree {} {
+proc ::islay_measure_tree {{clock clk}} {
   set ::islay_tree_latency {}
   foreach entry $::islay_tree {
     lassign $entry net driver x y
-    dict set ::islay_tree_latency [$net getName] [::islay_latency $driver slow]
+    dict set ::islay_tree_latency [$net getName] [::islay_latency $driver slow $clock]
   }
 }
 set ::islay_tree $tree
@@ -179,17 +183,25 @@ foreach pass {1 2} {
 }
 ::islay_measure_tree
 
-# Registers on the stream ports, with their clock pins
-proc ::islay_port_registers {} {
-  set inputs [get_ports {in_valid in_last in_data[*] out_ready}]
-  set outputs [get_ports {in_ready out_valid out_last out_data[*]}]
+# Registers on port paths of one clock, with their clock pins
+# These are the registers that sign-off holds to its port skew limit in functional mode:
+# every register that captures from an input or launches to an output, the heads of the
+# scan chains included. Clocks, the held test inputs, the asynchronous inputs (bounded by
+# set_max_delay, not by the tree) and scan_out (false in functional mode) are left out.
+# In route_run3 this gave 169 registers on clk and 87 on pclk, as sign-off counts them.
+proc ::islay_port_registers {clock} {
+  set skip {clk pclk scan_en test_mode bist_en rst_n presetn}
+  set inputs [lmap port [all_inputs] { if {[get_name $port] in $skip} continue; set port }]
+  set outputs [lmap port [all_outputs] { if {[string match scan_out* [get_name $port]]} continue; set port }]
   set registers {}
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     set inst [$pin instance]
     if {$inst eq "NULL"} continue
     set cell [get_full_name $inst]
     set clock_pin [get_pins -quiet $cell/CLK]
-    if {[llength $clock_pin] && [llength [get_pins -quiet $cell/Q]]} { dict set registers $cell $clock_pin }
+    if {![llength $clock_pin] || ![llength [get_pins -quiet $cell/Q]]} continue
+    if {[::islay_latency $clock_pin slow $clock] eq ""} continue
+    dict set registers $cell $clock_pin
   }
   return $registers
 }
@@ -200,8 +212,7 @@ proc ::islay_port_registers {} {
 # a leaf of the tree has its leaf buffer hung on the tree net that brings it nearest the
 # mean. A register behind a clock gate has the gate's clock pin hung instead, since a
 # buffer below the gate must stay below it. Both passes correct by the offset still seen.
-set tree_nets {}
-foreach entry $tree { dict set tree_nets [[lindex $entry 0] getName] 1 }
+# Each clock is balanced on its own tree.
 
 proc ::islay_driver {net} {
   foreach it [$net getITerms] {
@@ -223,40 +234,48 @@ proc ::islay_gate_above {net} {
   return ""
 }
 
-set port_registers [::islay_port_registers]
-foreach pass {1 2} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean [expr {[dict get $means slow] * 1e9}]
-  set offsets {}
-  dict for {cell pin} $port_registers {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[dict exists $tree_nets [$net getName]]} {
-      set driver [::islay_driver $net]
-      if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || ![::islay_is_leaf $net]} continue
-      set key [list [$driver getName] A [$net getName]]
-    } else {
-      set gate [::islay_gate_above $net]
-      if {$gate eq ""} continue
-      set key [list [$gate getName] CLK ""]
+foreach clock {clk pclk} {
+  set ::islay_tree [::islay_tree_of $clock]
+  set tree_nets {}
+  foreach entry $::islay_tree { dict set tree_nets [[lindex $entry 0] getName] 1 }
+  ::islay_measure_tree $clock
+  set port_registers [::islay_port_registers $clock]
+  utl::info FLW 975 "[dict size $port_registers] port registers on $clock"
+  foreach pass {1 2} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {[dict get $means slow] * 1e9}]
+    set offsets {}
+    dict for {cell pin} $port_registers {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[dict exists $tree_nets [$net getName]]} {
+        set driver [::islay_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || ![::islay_is_leaf $net]} continue
+        set key [list [$driver getName] A [$net getName]]
+      } else {
+        set gate [::islay_gate_above $net]
+        if {$gate eq ""} continue
+        set key [list [$gate getName] CLK ""]
+      }
+      dict lappend offsets $key [expr {[::islay_latency $pin slow $clock] - $mean}]
     }
-    dict lappend offsets $key [expr {[::islay_latency $pin slow] - $mean}]
+    set hung 0
+    dict for {key values} $offsets {
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {abs($offset) < 0.2} continue
+      lassign $key inst_name pin_name own_net
+      set input [[$block findInst $inst_name] findITerm $pin_name]
+      set skip {}
+      if {$own_net ne ""} { lappend skip [$block findNet $own_net] }
+      set input_latency [::islay_latency [get_pins $inst_name/$pin_name] slow $clock]
+      ::islay_hang $input [expr {$input_latency - $offset}] $skip
+      incr hung
+    }
+    utl::info FLW 973 "$clock pass $pass: $hung leaf buffers and clock gates hung nearer the mean for the port registers"
+    estimate_parasitics -placement
+    ::islay_measure_tree $clock
   }
-  set hung 0
-  dict for {key values} $offsets {
-    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {abs($offset) < 0.2} continue
-    lassign $key inst_name pin_name own_net
-    set input [[$block findInst $inst_name] findITerm $pin_name]
-    set skip {}
-    if {$own_net ne ""} { lappend skip [$block findNet $own_net] }
-    set input_latency [::islay_latency [get_pins $inst_name/$pin_name] slow]
-    ::islay_hang $input [expr {$input_latency - $offset}] $skip
-    incr hung
-  }
-  utl::info FLW 973 "pass $pass: $hung leaf buffers and clock gates hung nearer the mean for the port registers"
-  estimate_parasitics -placement
-  ::islay_measure_tree
 }
+set ::islay_tree $tree
 
 # No register may have changed its clock gate
 set changed {}
@@ -292,16 +311,24 @@ proc ::islay_clock_report {file stage} {
     puts $channel $line
   }
 
-  # Registers on the stream ports against the mean
-  set registers [::islay_port_registers]
-  foreach corner {slow fast} {
-    set mean [expr {[dict get $means $corner] * 1e9}]
-    set worst 0.0
-    dict for {cell pin} $registers {
-      set latency [::islay_latency $pin $corner]
-      if {$latency ne "" && abs($latency - $mean) > abs($worst)} { set worst [expr {$latency - $mean}] }
+  # Port registers against the mean of their clock
+  foreach clock {clk pclk} {
+    set registers [::islay_port_registers $clock]
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    foreach corner {slow fast} {
+      set mean [expr {[dict get $clock_means $corner] * 1e9}]
+      set worst 0.0
+      set worst_cell ""
+      dict for {cell pin} $registers {
+        set latency [::islay_latency $pin $corner $clock]
+        if {$latency ne "" && abs($latency - $mean) > abs($worst)} {
+          set worst [expr {$latency - $mean}]
+          set worst_cell $cell
+        }
+      }
+      puts $channel [format "port registers %s %s: %d, worst offset from the mean %.3f ns (%s)" \
+        $clock $corner [dict size $registers] $worst $worst_cell]
     }
-    puts $channel [format "port registers %s: %d, worst offset from the mean %.3f ns" $corner [dict size $registers] $worst]
   }
 
   # Hold and setup at the SRAM inputs and overall
