@@ -149,28 +149,51 @@ dict for {name chain} $chain_of {
   dict set chain_of $name $target
 }
 
-# Order: east along the lower half of the band, west along the upper half, pclk flops last,
-# every first stage right in front of its second stage
+# Order: within each group of rows, east along its lower half and west along its upper
+# half, groups from south to north, pclk flops last, every first stage right in front of
+# its second stage
+# A band can hold flops on both sides of a macro row, such as the SRAM read registers under
+# R3 and above R2. Ordered by x alone, such a chain crossed R3 and R2 at every step and
+# overflowed global routing over R3 (route_run5), so a gap of more than 100 um in height
+# starts a new group, and the chain crosses a macro row once, at the west end.
+set group_gap [ord::microns_to_dbu 100.0]
 set orders {}
 foreach names $members {
-  set ys {}
-  foreach name $names { lappend ys [lindex [dict get $position $name] 1] }
-  set middle [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
   set order {}
   foreach domain {clk pclk} {
-    set out {}
-    set back {}
+    set items {}
     foreach name $names {
       if {[dict get $domain_of $name] ne $domain || [first_stage $name]} continue
       lassign [dict get $position $name] x y
-      if {$y < $middle} { lappend out [list $name $x] } else { lappend back [list $name $x] }
+      lappend items [list $name $x $y]
     }
-    foreach item [concat [lsort -integer -index 1 $out] [lsort -integer -decreasing -index 1 $back]] {
-      set name [lindex $item 0]
-      foreach first $names {
-        if {[first_stage $first] && [second_stage_of $first] eq $name} { lappend order $first }
+    set groups {}
+    set group {}
+    set last_y ""
+    foreach item [lsort -integer -index 2 $items] {
+      set y [lindex $item 2]
+      if {$last_y ne "" && $y - $last_y > $group_gap} {
+        lappend groups $group
+        set group {}
       }
-      lappend order $name
+      lappend group $item
+      set last_y $y
+    }
+    if {[llength $group]} { lappend groups $group }
+    foreach group $groups {
+      set middle [lindex [lindex $group [expr {[llength $group] / 2}]] 2]
+      set out {}
+      set back {}
+      foreach item $group {
+        if {[lindex $item 2] < $middle} { lappend out $item } else { lappend back $item }
+      }
+      foreach item [concat [lsort -integer -index 1 $out] [lsort -integer -decreasing -index 1 $back]] {
+        set name [lindex $item 0]
+        foreach first $names {
+          if {[first_stage $first] && [second_stage_of $first] eq $name} { lappend order $first }
+        }
+        lappend order $name
+      }
     }
   }
   lappend orders $order
@@ -302,7 +325,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $input disconnect
   $input connect $previous
-  utl::info FLW 945 "chain $chain: [llength $order] flops, from [lindex $order 0] to [lindex $order end]"
+  set long_hops 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    lassign [dict get $position [lindex $order [expr {$i - 1}]]] x0 y0
+    lassign [dict get $position [lindex $order $i]] x1 y1
+    if {abs($y1 - $y0) > [ord::microns_to_dbu 300.0]} { incr long_hops }
+  }
+  utl::info FLW 945 "chain $chain: [llength $order] flops, from [lindex $order 0] to [lindex $order end], $long_hops hops over 300 um in height"
 }
 
 # Tie cells left without loads after the scan outputs moved
