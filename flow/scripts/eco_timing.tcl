@@ -44,7 +44,7 @@ read_sdc $::env(ISLAY_SDC)
 set_propagated_clock [all_clocks]
 ::islay_timing_summary "routed, extracted"
 
-# Cell and pin places before each repair
+# Cell and pin places before the repair
 proc ::islay_net_signature {net} {
   set pins {}
   foreach pin [$net getITerms] {
@@ -53,18 +53,39 @@ proc ::islay_net_signature {net} {
   }
   return [lsort $pins]
 }
-
-proc ::islay_snapshot {} {
-  set ::islay_before {}
-  set ::islay_masters {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set ::islay_before [$net getName] [::islay_net_signature $net]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::islay_masters [$inst getName] [[$inst getMaster] getName]
-  }
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [::islay_net_signature $net]
 }
+
+# Repair
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legal places for new and resized cells only
+# Every other cell is locked while the detailed placer runs, so that no routed cell moves
+# under the wires of its neighbours.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Wires with an extended end point
 # The detailed router of this OpenROAD build reads a turn into such a point as one diagonal
@@ -79,88 +100,33 @@ proc ::islay_has_extension {wire} {
   return 0
 }
 
-# Legal places for new and resized cells, then the changed nets routed again
-# Every other cell is locked while the detailed placer runs, so that no routed cell moves
-# under the wires of its neighbours. Returns the number of nets that changed.
-proc ::islay_place_and_route {round} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::islay_masters $name] || [dict get $::islay_masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Wires of every net whose pins changed or moved are rebuilt
+set changed 0
+set extended 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set wire [$net getWire]
+  if {[dict exists $before $name] && [dict get $before $name] eq [::islay_net_signature $net]} {
+    if {$wire eq "NULL" || ![::islay_has_extension $wire]} continue
+    incr extended
+  } else {
+    incr changed
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  check_placement -verbose
-
-  set changed 0
-  set extended 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set wire [$net getWire]
-    if {[dict exists $::islay_before $name] && [dict get $::islay_before $name] eq [::islay_net_signature $net]} {
-      if {$wire eq "NULL" || ![::islay_has_extension $wire]} continue
-      incr extended
-    } else {
-      incr changed
-    }
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 960 "round $round: $changed nets changed by the repair and $extended nets with extended ends are routed again"
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-
-  # Antennas on the new wires, two rounds at most
-  foreach attempt {1 2} {
-    if {![check_antennas]} break
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  return $changed
 }
+utl::info FLW 960 "$changed nets changed by the repair and $extended nets with extended ends are routed again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
 
-# Round 1: slew, capacitance, setup and hold on the extracted layout
-remove_fillers
-::islay_snapshot
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-::islay_place_and_route 1
-
-# Round 2: slew, capacitance and fanout again, after the antenna repair
-# In route_run3 a net from C1 to C2 (1.4 mm, mostly Metal4 and Metal5 around R2 and R3) got
-# four diodes at global route, which took it from seven loads to eleven, over the fanout
-# limit of 8. The ECO's repair split it with a buf_1 that then drove the whole wire to the
-# far loads, 2.0 ns of slew at slow, after which only the antenna repair ran. The diodes
-# and the new wires are now in place before this check, and sizing can still add a round.
-foreach round {2 3} {
-  estimate_parasitics -global_routing
-  ::islay_snapshot
-  global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::islay_masters $name] || [dict get $::islay_masters $name] ne [[$inst getMaster] getName]} {
-      incr moved
-    }
-  }
-  utl::info FLW 961 "round $round: $moved cells new or resized by repair_design"
-  if {$moved == 0} {
-    global_route -end_incremental
-    break
-  }
-  ::islay_place_and_route $round
+# Antennas on the new wires, two rounds at most
+foreach round {1 2} {
+  if {![check_antennas]} break
+  repair_antennas
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
