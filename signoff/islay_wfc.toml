@@ -134,5 +134,13 @@ committed = "views/islay_wfc_*.lib"
 built = "build/be/views/islay_wfc_*.lib"
 
 [[rebuilt]]
-committed = "views/islay_wfc.sdc"
-built = "build/be/views/islay_wfc.sdc"
+committed = "views/islay_wfc_func.sdc"
+built = "build/be/views/islay_wfc_func.sdc"
+
+[[rebuilt]]
+committed = "views/islay_wfc_mbist.sdc"
+built = "build/be/views/islay_wfc_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/islay_wfc_shift.sdc"
+built = "build/be/views/islay_wfc_shift.sdc"
