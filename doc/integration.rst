@@ -3,59 +3,57 @@ Integration notes
 
 Islay-WFC is delivered as one hard block, ``islay_wfc``, that abuts the
 reconstructor-and-driver partition on its south edge and takes its supply from the chip
-grid at the north edge. These notes list what the chip team needs to place, connect,
-time and test it. The port behaviour is in the interface description, and the floorplan
-and power-grid derivations are in the specification. The views listed below come from
-the routed database of run route_run3, which is not yet signed off (see the README).
+grid at the north edge. These notes give the chip team what it needs to place, connect,
+time and test the block. The port behaviour is in the interface description, and the
+floorplan and power-grid derivations are in the specification.
+
+Every figure below names the run that gave it. The views come from the routed database of
+run route_run3 after its timing ECO and grid step, and sign-off run signoff_run3 was made on
+that database. The block is not signed off. Four sign-off checks are still open (see
+Status at the end).
 
 Outline
 -------
 
-The die is 3,428.25 um by 2,128.14 um (7.30 mm2, 1.61:1 with the long side south), with a
-core of 3,408.00 um by 2,105.46 um. The outline was fixed at RTL freeze. Signals use
-Metal1 to Metal5 and the block grid ends on TopMetal1. TopMetal2 is left free over the
-whole block for the chip grid.
+.. list-table::
+   :header-rows: 1
 
-South edge and pin order
-------------------------
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 3,428.25 um x 2,128.14 um (7.30 mm2, 1.61:1, long side south)
+     - route_run3
+   * - Core
+     - 3,408.00 um x 2,105.46 um, 557 rows of 3.78 um, from (10.08, 11.34)
+     - route_run3
+   * - Utilization
+     - 52.38% (cells 11.92%, macros 40.46% of the core)
+     - route_run3
+   * - Signal layers
+     - Metal1 to Metal5
+     -
+   * - Block grid
+     - Metal1 followpins, Metal5 and TopMetal1
+     -
+   * - Free for the chip
+     - TopMetal2 over the whole block
+     -
 
-Both streams leave on the south edge, on Metal4, and abut the neighbour's pins with no
-routing channel between the blocks. Each stream's handshake pins come first, then its
-data bits in ascending order. The order runs from west to east:
-
-#. ``in_valid``, ``in_ready``, ``in_last``
-#. ``in_data[0]`` to ``in_data[63]``
-#. ``out_valid``, ``out_ready``, ``out_last``
-#. ``out_data[0]`` to ``out_data[63]``
-
-The pins are on a 4.8 um pitch (ten Metal4 tracks). The input stream sits west of the
-input buffer macro, from x = 129.12 um to 445.92 um, and the output stream east of it,
-from x = 1,278.72 um to 1,595.52 um. The pin order document gives the position of every
-pin, and the pin placement script will read it. The chip team should check it against
-the neighbour's pins before the first placement of the block.
-
-Every stream pin is registered inside the block, and the budget at the boundary is
-3.9 ns of input and output delay on each side. The block's constraints assume an
-sg13g2_buf_4 driving every input and 10 fF on every output.
-
-West edge
----------
-
-The APB pins, ``pclk`` and ``presetn`` are on the upper part of the west edge, next to
-the register file. ``clk``, ``rst_n`` and the test pins ``test_mode``, ``scan_en``,
-``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_en``, ``bist_done`` and ``bist_fail`` are on
-the lower part. The pin order document gives their order. The APB has 20 ns of input and
-output delay and the test pins 20 ns against the 40 ns shift clock.
+The outline was fixed at RTL freeze. The LEF abstract obstructs Metal1 to TopMetal1 over
+the whole height from x = 0 to 3,418.08 um (the core's east edge), so the chip routes over
+the block on TopMetal2 only.
 
 Supply taps
 -----------
 
 The block has one rail pair, VDD and VSS. Its only supply pins are five VDD and five VSS
-taps on TopMetal1 along the north edge, where the chip grid drops onto the block. VDD
-tap k is centred at x = (2k + 1) / 10 of the block width and its VSS tap 30 um east of
-it. Each tap has at least 30 TopVia1 cuts below it.
+taps on TopMetal1 along the north edge, where the chip grid drops onto the block. Each
+tap is 24 um wide and reaches 40 um into the block from the north edge. VDD tap k is
+centred at x = (2k + 1) / 10 of the die width and its VSS tap 30 um east of it. The
+floorplan check holds every placed design to at least 30 TopVia1 cuts under each tap.
 
-.. list-table:: Tap centres on the 3,428.25 um wide die (views/islay_wfc.lef), 24 um wide and 40 um deep from the north edge
+.. list-table:: Tap centres, x from the die's west edge
    :header-rows: 1
 
    * - Tap
@@ -77,84 +75,276 @@ it. Each tap has at least 30 TopVia1 cuts below it.
      - 3,085.425
      - 3,115.425
 
-The centre tap carries more than a fifth of the current (up to about 28%). The block's
-static drop budget is 2% per rail at 1.25 times the peak workload's power, measured from
-its own taps. The drop of the chip grid down to the taps adds to it and must be covered
-by the chip's own budget.
+The block's own static drop limit is 2% per rail at 1.25 times the peak workload's power,
+measured from its taps, which is 1.6% at the workload's own power. The drop of the chip
+grid down to the taps adds to it and must fit in the chip's own budget.
 
-Clocks
-------
+.. list-table:: Supply at the peak workload
+   :header-rows: 1
 
-``clk`` runs at 103 MHz. ``pclk`` runs at 25 MHz or slower, with no phase or frequency
-relation to ``clk``. Nothing in the block assumes one. The limit on ``pclk`` comes from the
-minimum ``presetn`` length, which must cover four ``clk`` cycles. No port is on a divided
-clock. In scan shift the tester drives ``clk`` and ``pclk`` in phase at 40 ns.
+   * - Figure
+     - Value
+     - Run
+   * - Power over the workload's busy span (typical corner)
+     - 43.3 mW, so about 36 mA per rail at 1.2 V
+     - signoff_run3
+   * - Worst static drop, VDD
+     - 8.27 mV (0.69%)
+     - signoff_run3
+   * - Worst static drop, VSS
+     - 7.12 mV (0.59%)
+     - signoff_run3
+   * - Worst current density at 1.25 times that power
+     - 53.6% of the LEF's DC limit, on a Metal1 followpin (limit 70%)
+     - signoff_run3, signoff/scripts/current_density.py
+
+The load is heaviest in the middle of the block, so the centre taps carry more than a
+fifth of the current. The plan's 30 TopVia1 cuts per tap cover up to 28% of it through one
+tap. The current of each tap has not been measured.
+
+Pin order
+---------
+
+Both streams leave on the south edge on Metal4 and abut the neighbour's pins with no
+routing channel between the blocks. Each pin is 0.30 um wide and 2.00 um deep, and the
+pins of a stream are on a 4.8 um pitch (ten Metal4 tracks). Each stream's handshake pins
+come first, then its data bits in ascending order, from west to east:
+
+#. ``in_valid``, ``in_ready``, ``in_last``
+#. ``in_data[0]`` to ``in_data[63]``
+#. ``out_valid``, ``out_ready``, ``out_last``
+#. ``out_data[0]`` to ``out_data[63]``
+
+The input stream sits west of the input buffer macro, with pin centres from x = 129.12 um
+to 445.92 um, and the output stream east of it, from x = 1,278.72 um to 1,595.52 um. The
+pin order document gives the position of every south-edge pin and is the one source of
+them. The pin script (flow/scripts/pins.tcl) reads its table at the floorplan and places
+each pin at its x. The floorplan check, run on every placed design, compares every placed
+pin's side, layer and position with the pin order document. The chip team should check
+the table against the neighbour's pins before it places the block.
+
+The other pins are on the west edge on Metal3 (2.00 um deep and 0.30 um high, 4.2 um
+pitch), in the order given by the pin order document. In the LEF of route_run3,
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+``bist_en``, ``bist_done`` and ``bist_fail`` lie from y = 452.76 um (``clk``) to
+545.16 um (``bist_fail``), and ``pclk``, ``presetn`` and the APB pins from
+y = 1,380.54 um (``pclk``) to 1,741.74 um (``pslverr``), beside the register file.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 103 MHz (9.708 ns). ``pclk`` runs at 25 MHz (40 ns) or slower, with no
+phase or frequency relation to ``clk``, and nothing in the block assumes one. No port is on
+a divided clock. Timing is closed at slow_1p08V_125C and fast_1p32V_m40C with 0.29 ns of
+setup and 0.05 ns of hold uncertainty and 5% derates, in three modes.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mode
+     - Pins held
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 0
+     - ``clk`` 9.708 ns, ``pclk`` 40 ns
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 1
+     - as ``func``
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``clk`` and ``pclk`` both 40 ns, in phase
+
+Every input is constrained with an sg13g2_buf_4 driving it and every output with 10 fF of
+load. The budgets below are input and output delays (maximum, with 0 ns minimum) in every
+mode, with the exceptions listed. They count from the clock edge at the register nearest
+the block's mean clock arrival, not from the clock pin, so they hold when the chip delivers
+the neighbour's clock at the same time as the mean arrival inside the block. After
+extraction that mean was 3.62 ns after the ``clk`` pin at the slow corner (route_run3).
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 36 8 14 42
+
+   * - Ports
+     - Clock
+     - Budget
+     - Exceptions
+   * - ``in_valid``, ``in_last``, ``in_data``, ``out_ready``
+     - ``clk``
+     - 3.9 ns in
+     -
+   * - ``in_ready``, ``out_valid``, ``out_last``, ``out_data``
+     - ``clk``
+     - 3.9 ns out
+     -
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 20 ns in
+     -
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 20 ns out
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - ``clk``
+     - 20 ns in
+     - ``scan_in`` has a 3-cycle multicycle (hold 2) in ``func`` and ``mbist``
+   * - ``scan_out``
+     - ``clk``
+     - 20 ns out
+     - false path in ``func`` and ``mbist``
+   * - ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 20 ns out
+     - 3-cycle multicycle (hold 2), since the tester samples them with its own clock
+   * - ``rst_n``, ``presetn``, ``bist_en``
+     - none
+     - 9.708 ns
+     - asynchronous, bounded by a maximum delay from the pin, no hold check
+
+The SDC view of each mode holds exactly these constraints. Sign-off found them met in every
+mode at every corner on route_run3, with the worst slack listed below.
+
+.. list-table:: Slack (signoff_run3)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow / fast (ns)
+     - Hold, slow / fast (ns)
+   * - ``func``, ``mbist``
+     - +0.006 / +3.713
+     - +0.058 / +0.040
+   * - ``shift``
+     - +2.855 / +7.171
+     - +0.058 / +0.040
+
+The Liberty models carry the block's clock insertion delay as clock tree path arcs. On
+``clk`` it spans 2.39 ns to 4.33 ns at slow and 1.14 ns to 1.94 ns at fast, and on ``pclk``
+0.89 ns to 1.06 ns at slow and 0.39 ns to 0.47 ns at fast (views of route_run3).
+
+Early SRAM clock
+~~~~~~~~~~~~~~~~
+
+The eleven SRAMs take their clock from an earlier point of the ``clk`` tree than the
+registers, about 0.9 ns earlier at the slow corner. The macros need about 1.06 ns of hold
+on their data and mask inputs at slow and 0.42 ns at fast, and the early clock covers that
+without hold buffers on the 1,408 data and mask pins. After the tree of route_run3 the SRAM
+clock was 0.82 ns to 0.92 ns early at slow and 0.30 ns to 0.48 ns at fast (placement
+estimates), and no SRAM input was left with negative hold after repair. The early branch
+is inside the block and needs nothing from the chip.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` may be asserted at any time, alone or together, and in any
-order. Both are synchronized inside the block, so they need no relation to their clocks,
-but each clock must run for its reset to be released. The minimum lengths are in the
-interface description. After ``rst_n`` the block clears its state and gain memories for
-1,024 cycles, and the host must load the gains again. ``test_mode`` bypasses both reset
-synchronizers so that scan controls the resets.
+order. Both are asserted asynchronously and released through a two-flop synchronizer in
+their own domain, so they need no timing relation to their clocks, but each clock must run
+for its reset to be released.
 
-Memory BIST hand-off
---------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
 
-The chip's test controller raises ``bist_en`` and holds it. The block finishes the frames
-it has accepted, runs March C- with two backgrounds on all eleven macros at the core
-clock, and raises ``bist_done`` after about 20,500 cycles. ``bist_fail`` is read when
-``bist_done`` is high. Lowering ``bist_en`` ends BIST, clears the state and gain memories,
-and returns the block to normal use. The host then reloads the gains. ``bist_done`` and
-``bist_fail`` are sticky levels meant to be sampled by the tester's own clock.
+   * - Reset
+     - Minimum length
+     - After the release
+   * - ``rst_n``
+     - 4 ``clk`` cycles (39 ns)
+     - The state and gain memories are cleared in 1,024 cycles, and then ``in_ready``
+       rises and the APB is served. The host must load the gains again.
+   * - ``presetn``
+     - 2 ``pclk`` cycles (80 ns)
+     - The APB refuses accesses whose setup phase meets one of the first four rising
+       ``pclk`` edges.
+
+``pclk`` must not run faster than 25 MHz, because the ``presetn`` minimum relies on two
+``pclk`` cycles covering four ``clk`` cycles. ``test_mode`` bypasses both synchronizers so
+that the reset pins act directly in scan test. The four-state reset check (``make
+own-reset``) found no control output unknown after reset on the final netlist of
+route_run3.
+
+Memory BIST
+-----------
+
+The chip's test controller holds ``test_mode`` and ``scan_en`` low, raises ``bist_en`` and
+keeps it high. The block finishes the frames it has already accepted, then runs March C-
+with two backgrounds on all eleven macros at the core clock. From an idle block,
+``bist_done`` rises at the 20,508th rising ``clk`` edge after ``bist_en`` rises (199 us),
+or one edge later when ``bist_en`` changes close to a ``clk`` edge. ``bist_fail`` is valid
+while ``bist_done`` is high. Both are sticky levels for the tester's own clock. Lowering
+``bist_en`` ends BIST, clears the state and gain memories, and returns the block to normal
+use about 1,030 cycles later. The host then reloads the gains. The testbench's BIST run
+passes on the final netlist of route_run3, and a stuck SRAM bit planted in a copy of the
+design makes it fail, as it must (both in signoff_run3).
 
 Scan
 ----
 
-There are eight balanced chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted with
-``test_mode`` and ``scan_en`` high. The chains cross between the ``clk`` and ``pclk``
-trees through lockup latches.
+Scan test drives ``test_mode`` and ``scan_en`` high and ``clk`` and ``pclk`` in phase at
+40 ns. There are eight balanced chains, from ``scan_in[i]`` to ``scan_out[i]``, of 697 to
+698 flops each. One lockup latch (``scan_lockup_6``) sits where a chain passes from the
+``clk`` tree to the ``pclk`` tree. ``scan_en`` also forces the clock gates on. The shift
+check (``make own-scan``) holds ``rst_n`` and ``presetn`` high and ``bist_en`` low, and
+passes every chain on the final netlist of route_run3.
 
 Views delivered
 ---------------
 
+``make flow-views`` writes every view into build/be/views, and the hand-off views note in
+views/ gives how each was built and which run and commit it came from.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 30 42 28
 
    * - View
-     - Contents
-     - Status
-   * - GDS
-     - the routed block with its eleven SRAMs
-     - built by ``make flow-views`` into build/be/views
+     - Files
+     - Kept in the repository
+   * - GDS and netlist
+     - islay_wfc.gds, islay_wfc.v
+     - no
    * - LEF abstract
-     - outline, pins, supply taps and obstructions up to TopMetal1
-     - built, kept in views/
-   * - Liberty timing model
-     - one per corner, slow_1p08V_125C and fast_1p32V_m40C, each written with one corner
-       loaded
-     - built, kept in views/
-   * - Netlist
-     - Verilog after scan insertion, routing and the timing ECO
-     - built into build/be/views
-   * - SPEF
-     - extracted parasitics of the routed block, nominal rules
-     - built into build/be/views
-   * - SDC
-     - the flow's constraints of the final database (views/), and one set per mode
-       (``func``, ``mbist``, ``shift``) in flow/constraints
-     - built, and run by sign-off on the final layout
+     - islay_wfc.lef
+     - yes, in views/
+   * - Liberty timing models
+     - islay_wfc_slow.lib, islay_wfc_fast.lib
+     - yes, in views/
+   * - Parasitics
+     - islay_wfc.spef (nominal), islay_wfc_slow.spef and islay_wfc_fast.spef (1.12 and
+       0.88 times the capacitance, as sign-off reads them)
+     - no
+   * - Constraints by mode
+     - islay_wfc_func.sdc, islay_wfc_mbist.sdc, islay_wfc_shift.sdc
+     - yes, in views/
    * - Written pin order
-     - the pin order document, with the position of every south-edge pin
-     - read by the pin placement script
-   * - IR and electromigration reports
-     - static IR drop of each rail and current density of every supply wire and via at
-       the peak workload
+     - the pin order document
+     - yes, in doc/
+   * - IR and current-density reports
      - written by ``make handoff-reports`` into build/be/views/reports
+     - no
 
-The build target for these views is part of the repository's Makefile. Until a full
-sign-off run passes, every view comes from the best routed database and the README says
-that the block is not signed off.
+Sign-off compares every view kept in views/ with a fresh build.
+
+What was not checked
+--------------------
+
+* The kit's extra DRC rules. Sign-off ran the main rules only (clean on signoff_run3), as
+  a release does for a design of over 10,000 cells. On route_run1 two parts of the extra
+  rules were still running after 6 hours.
+* Density. Sign-off did not check it. The TopMetal1 straps alone cover about 21% (two
+  24 um straps every 228.55 um), against the kit's minimum of 25%, and whether fill makes
+  up the rest is not known.
+* The inside of the SRAMs, which DRC and LVS take as the kit's black boxes.
+* Scan capture. No mode times the block with ``test_mode`` high and ``scan_en`` low, and no
+  test patterns beyond the shift check were made.
+* The current of each supply tap, as above.
+
+Status
+------
+
+Sign-off run signoff_run3 ended SIGNOFF OPEN. Four checks are open, each with its figure in
+the pending list: 33 pins over the 1 ns slew limit at slow, one APB response register
+0.511 ns from the mean clock arrival (limit 0.5 ns), the final netlist that cannot be paired
+with the RTL because synthesis merges equal flip-flops, and mutant detection at 83.3%
+(bar 85%). Until a full sign-off run passes, every view comes from the best routed database.
