@@ -32,7 +32,8 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        output came out scrambled.
      - serious
      - Address maps for the predictor's reads and writes and for the output port.
-     - ``single_mode_frames``, ``forward_transform``, smoke
+     - ``single_mode_frames``, ``forward_transform``, edges (frames 02 and 03, a tilt and
+       a diagonal wave with unity gains)
    * - 3
      - An early SRAM clock sized for the fast corner (0.32 ns) is about 0.66 ns at slow
        and leaves about -0.25 ns of hold on all 1,408 data and mask pins.
@@ -91,19 +92,26 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - minor
      - 46 Via4 cuts per macro and rail, 30 TopVia1 cuts per tap, at least 275 um of
        TopMetal1 per rail.
-     - IR and current-density report
+     - the floorplan check (at least 46 Via4 cuts per macro and rail, 30 TopVia1 cuts
+       under each tap), sign-off's IR check and signoff/scripts/current_density.py on
+       route_run3 (signoff_run3: 0.69% VDD, 53.6% of the DC limit). The 275 um of
+       TopMetal1 per rail is set by flow/scripts/pdn.tcl (15 straps of 24 um, 360 um) and is not
+       checked on its own.
    * - 12
      - The one-lane plan overlapped the first stage with the input, which a
        single-port IBUF cannot serve.
      - minor
      - No overlap. One lane is acceptable only with under 1,632 cycles of fill and
        drain in all.
-     - synthesis cell count for both lane counts, ``schedule_one_lane``, workload
+     - synth_lanes1 and synth_lanes2 (runs/synthesis.rst), ``schedule_one_lane``,
+       workload
    * - 13
      - Row R2 was 336 um high for a 336.46 um macro.
      - minor
-     - R2 from 997 to 1,333.5 um.
-     - floorplan check
+     - R2 from 997 to 1,333.5 um. The floorplan script now derives every row from the
+       macro's own height.
+     - floorplan check (a macro outside the core or over another fails it). No test
+       checks the height of R2 on its own.
 
 .. list-table:: Second review
    :header-rows: 1
