@@ -17,3 +17,4 @@ place_run7,uncommitted,placed (flip-flops kept apart),0.020,0.000,,,,
 route_run4,uncommitted,global route stopped with overflow,,,,7812,,
 signoff_run2,3c807cc,sign-off on route_run3,0.006,0.000,0.040,0,25,3758545
 signoff_run3,ad4d29b,sign-off on route_run3 after the grid step,0.006,0.000,0.040,0,0,3758545
+route_run5,36fcc47,global route stopped with congestion (scan chain across R3),,,,1514 cells,,
