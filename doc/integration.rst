@@ -124,7 +124,10 @@ pin's side, layer and position with the pin order document. The chip team should
 the table against the neighbour's pins before it places the block.
 
 The other pins are on the west edge on Metal3 (2.00 um deep and 0.30 um high, 4.2 um
-pitch), in the order given by the pin order document. In the LEF of route_run3,
+pitch), in the order given by the pin order document. The pin script places each west
+group by the document's rule (at its pitch, centred on its channel, each pin on the nearest
+track), and the same floorplan check holds every west pin to the document. In the LEF of
+route_run3,
 ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
 ``bist_en``, ``bist_done`` and ``bist_fail`` lie from y = 452.76 um (``clk``) to
 545.16 um (``bist_fail``), and ``pclk``, ``presetn`` and the APB pins from

@@ -10,11 +10,12 @@ neighbour.
 South edge
 ----------
 
-Every stream pin is on Metal4 at a pitch of 4.8 um (ten Metal4 tracks). Each stream runs
-from west to east as its handshake pins and then its data bits in ascending order. The
+Each stream runs from west to east as its handshake pins and then its data bits in
+ascending order, at the pitch that the layer table below gives for the south edge. The
 input stream lies west of the input buffer macro (IBUF), and the output stream east of it,
 so that neither group sits under the macro. The x value is the pin's centre, measured from
-the die's west edge, and every pin touches the south edge of the die.
+the die's west edge. Every value lies on a Metal4 track, so the pin is placed exactly there,
+touching the south edge of the die.
 
 =====  ============  =========  ========
 Order  Port          Direction  x (um)
@@ -158,19 +159,38 @@ Order  Port          Direction  x (um)
 West edge
 ---------
 
-The APB pins sit beside the upper channel, where the APB slave and the register file are
-placed, and the clock, reset, scan and BIST pins beside the lower channel. Each group is
-centred on its channel on Metal3 at a pitch of 4.2 um (ten Metal3 tracks), in this order
-from south to north:
+The APB pins sit beside the upper channel (C1), where the APB slave and the register file
+are placed, and the clock, reset, scan and BIST pins beside the lower channel (C2). C1 runs
+from the top of the layer-state macros (ST) to the bottom of the gain macros (GN), and C2
+from the top of IBUF to the bottom of the frame buffers (FA). The pins of a group are spaced
+at the west edge's pitch in the order below, from south to north, with the middle of the
+group on the middle of its channel. Each pin is then moved to the nearest track of its
+layer, and every pin touches the west edge of the die.
 
-=====  ===========================================================================
-Group  Ports, south to north
-=====  ===========================================================================
-Lower  clk, rst_n, test_mode, scan_en, scan_in[0..7], scan_out[0..7], bist_en,
-       bist_done, bist_fail
-Upper  pclk, presetn, psel, penable, pwrite, paddr[0..15], pwdata[0..31],
-       prdata[0..31], pready, pslverr
-=====  ===========================================================================
+For example, the lower group has 23 pins, so it spans 22 x 4.2 = 92.4 um, and clk lies
+46.2 um below the middle of C2, rounded to the nearest Metal3 track.
+
+=====  =======  ===================================================================
+Group  Channel  Ports, south to north
+=====  =======  ===================================================================
+Lower  C2       clk, rst_n, test_mode, scan_en, scan_in[0..7], scan_out[0..7], bist_en,
+                bist_done, bist_fail
+Upper  C1       pclk, presetn, psel, penable, pwrite, paddr[0..15], pwdata[0..31],
+                prdata[0..31], pready, pslverr
+=====  =======  ===================================================================
+
+Layers
+------
+
+Every pin of an edge is on one layer. The signal pitches are ten tracks of the layer.
+
+=====  =========  ==========
+Edge   Layer      Pitch (um)
+=====  =========  ==========
+South  Metal4     4.8
+West   Metal3     4.2
+North  TopMetal1
+=====  =========  ==========
 
 Supply
 ------

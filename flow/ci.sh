@@ -1,27 +1,40 @@
 #!/usr/bin/env bash
-# Flow part of CI: synthesis, floorplan, power grid, scan and placement, then the gate on
-# the placed design, the floorplan and scan check with its own failing cases, and
-# sign-off's early checks. Run from the project's root.
+# Flow part of CI: synthesis, floorplan, power grid, global placement and scan, then the gate
+# with its own failing cases, the floorplan and scan check with its own, and sign-off's early
+# checks, all on the globally placed database. Run from the project's root.
 set -euo pipefail
 
-flow_ci() {
-  local make="make --no-print-directory -f flow/Makefile.flow"
+flow_make() {
+  make --no-print-directory -f flow/Makefile.flow "$@"
+}
+
+flow_global() {
   local start
   start=$(date +%s)
-
   echo "== flow: synthesis"
-  $make flow-synth
-  echo "== flow: floorplan to placement"
-  $make flow-place
-  echo "== flow: placed in $(( $(date +%s) - start )) s"
+  flow_make flow-synth
+  echo "== flow: floorplan to global placement"
+  flow_make flow-global
+  echo "== flow: globally placed in $(( $(date +%s) - start )) s"
+}
 
+flow_checks() {
+  local start
+  start=$(date +%s)
   echo "== flow: gate"
-  $make flow-gate
+  flow_make flow-global-gate
+  echo "== flow: gate failing cases"
+  flow_make flow-global-gate-test
   echo "== flow: floorplan and scan check"
-  $make flow-floorplan-check
+  flow_make flow-global-floorplan-check
   echo "== flow: sign-off early checks"
-  $make flow-early
-  echo "== flow: done in $(( $(date +%s) - start )) s"
+  flow_make flow-global-early
+  echo "== flow: checked in $(( $(date +%s) - start )) s"
+}
+
+flow_ci() {
+  flow_global
+  flow_checks
 }
 
 if [[ "${BASH_SOURCE[0]}" == "$0" ]]; then

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Every check that runs on a landing: model, bench, coverage and mutants beside the flow
-# through placement, then the project's own scan and reset scripts. Run from the root.
+# through global placement, then the project's own scan and reset scripts. Run from the root.
 set -uo pipefail
 
 mkdir -p build/check
@@ -23,13 +23,35 @@ record model $?
 
 source flow/ci.sh
 set +e
-( set -e; flow_ci )
-record flow $?
+( set -e; flow_global )
+global_status=$?
 
-make --no-print-directory own-reset own-reset-test
-record own-reset $?
-make --no-print-directory own-scan own-scan-test
-record own-scan $?
+# Own scripts beside the flow's checks: reset on the synthesized netlist, scan shift on the
+# globally placed database. Without that database the scan shift cannot run, so it fails.
+make --no-print-directory own-reset own-reset-test > build/check/own_reset.log 2>&1 &
+reset_pid=$!
+if [[ $global_status -eq 0 ]]; then
+  make --no-print-directory own-scan own-scan-test > build/check/own_scan.log 2>&1 &
+  scan_pid=$!
+  ( set -e; flow_checks )
+  record flow $?
+else
+  echo "no globally placed database, so no flow checks and no scan shift" | tee build/check/own_scan.log
+  scan_pid=
+  record flow "$global_status"
+fi
+
+wait $reset_pid
+reset_status=$?
+cat build/check/own_reset.log
+record own-reset $reset_status
+scan_status=1
+if [[ -n $scan_pid ]]; then
+  wait "$scan_pid"
+  scan_status=$?
+  cat build/check/own_scan.log
+fi
+record own-scan $scan_status
 
 wait $function_pid
 function_status=$?

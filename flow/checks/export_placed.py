@@ -127,6 +127,18 @@ def main():
                              "box": box(block, shape)})
     facts["pins"] = pins
 
+    # Track grids of each layer: origin, count and step
+    tracks = {}
+    for grid in block.getTrackGrids():
+        patterns = {}
+        for axis, count, pattern in (("x", grid.getNumGridPatternsX(), grid.getGridPatternX),
+                                     ("y", grid.getNumGridPatternsY(), grid.getGridPatternY)):
+            if count:
+                origin, lines, step = pattern(0)
+                patterns[axis] = [microns(block, origin), lines, microns(block, step)]
+        tracks[grid.getTechLayer().getName()] = patterns
+    facts["tracks"] = tracks
+
     # Scan chains, traced from each scan_in through SCD pins and lockup latches
     def through_buffers(net):
         """Scan loads of a net, through the buffers that repair put on it."""

@@ -6,12 +6,16 @@ import re
 import sys
 
 STREAM = re.compile(r"^(in|out)_")
-APB = re.compile(r"^(pclk|presetn|psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr)\b")
-LOWER = re.compile(r"^(clk|rst_n|test_mode|scan_en|scan_in|scan_out|bist_en|bist_done|bist_fail)\b")
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 FACING = {"u_gn": ("R0", "south"), "u_st": ("MX", "north"), "u_fa": ("R0", "south"),
           "u_fb": ("R0", "south"), "u_ibuf": ("MX", "north")}
 TOLERANCE = 0.006
+
+# Signal pins are placed on their tracks exactly, so a pin may differ from its written place
+# by rounding alone. A supply tap is the strap found within 0.5 um of its written centre.
+PIN_TOLERANCE = 0.0005
+TAP_TOLERANCE = 0.5
+BORDER = re.compile(r"^=+( +=+)+ *$")
 
 
 def read_settings(path):
@@ -24,17 +28,75 @@ def read_settings(path):
     return settings
 
 
-def read_pin_order(path):
-    rows, borders = [], 0
+def cells(text, starts):
+    bounds = zip(starts, starts[1:] + [None])
+    return [text[start:stop].strip() for start, stop in bounds]
+
+
+def read_tables(path):
+    """Simple tables of a reStructuredText file by the title of their section, each as its
+    header and rows. A row whose first cell is empty continues the row above."""
     with open(path) as handle:
-        for line in handle:
-            if re.match(r"^=+(\s+=+)+\s*$", line):
-                borders += 1
+        lines = handle.read().splitlines()
+    tables, section, index = {}, None, 0
+    while index < len(lines):
+        line = lines[index]
+        if index + 1 < len(lines) and line.strip() and re.match(r"^-{3,}\s*$", lines[index + 1]):
+            section = line.strip()
+        if not BORDER.match(line):
+            index += 1
+            continue
+        starts = [match.start() for match in re.finditer(r"=+", line)]
+        borders = [k for k in range(index, len(lines)) if BORDER.match(lines[k])][:3]
+        if len(borders) < 3:
+            break
+        header = cells(lines[index + 1], starts)
+        rows = []
+        for text in lines[borders[1] + 1:borders[2]]:
+            if not text.strip():
                 continue
-            match = re.match(r"^\s*(\d+)\s+(\S+)\s+(input|output)\s+([0-9.]+)\s*$", line)
-            if borders == 2 and match:
-                rows.append((int(match.group(1)), match.group(2), match.group(3), float(match.group(4))))
-    return rows
+            row = cells(text, starts)
+            if row[0] or not rows:
+                rows.append(row)
+            else:
+                rows[-1] = [(above + " " + below).strip() for above, below in zip(rows[-1], row)]
+        tables[section] = (header, rows)
+        index = borders[2] + 1
+    return tables
+
+
+def expand(ports):
+    """Port names of a list such as 'clk, scan_in[0..7]'."""
+    names = []
+    for item in ports.split(","):
+        match = re.match(r"^(\w+)\[(\d+)\.\.(\d+)\]$", item.strip())
+        if match:
+            names += ["%s[%d]" % (match.group(1), bit) for bit in range(int(match.group(2)), int(match.group(3)) + 1)]
+        elif item.strip():
+            names.append(item.strip())
+    return names
+
+
+def read_pin_order(path):
+    """South pins with their x, west groups with their channel, and each edge's layer and pitch."""
+    tables = read_tables(path)
+    south = [(int(row[0]), row[1], row[2], float(row[3])) for row in tables.get("South edge", ([], []))[1]]
+    west = [(row[0], row[1], expand(row[2])) for row in tables.get("West edge", ([], []))[1]]
+    layers = {row[0].lower(): (row[1], float(row[2]) if row[2] else None)
+              for row in tables.get("Layers", ([], []))[1]}
+    return {"south": south, "west": west, "layers": layers}
+
+
+def nearest_track(value, grid):
+    origin, count, step = grid
+    index = min(max(round((value - origin) / step), 0), count - 1)
+    return origin + index * step
+
+
+def edge_of(box, die):
+    gaps = {"south": box[1] - die[1], "north": die[3] - box[3], "west": box[0] - die[0], "east": die[2] - box[2]}
+    edge = min(gaps, key=gaps.get)
+    return edge if abs(gaps[edge]) <= PIN_TOLERANCE else None
 
 
 def overlaps(a, b):
@@ -46,7 +108,7 @@ def covers(outer, inner):
             and outer[2] >= inner[2] - TOLERANCE and outer[3] >= inner[3] - TOLERANCE)
 
 
-def check(facts, settings, order):
+def check(facts, settings, order, legal=True):
     failures = []
     die, core = facts["die"], facts["core"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -130,7 +192,9 @@ def check(facts, settings, order):
     for gap in gaps:
         if not any(covers(b, gap) for b in blockages):
             failures.append("sliver %s is not blocked" % ["%.1f" % v for v in gap])
-    if facts["cells_in_keepouts"]:
+    if not legal:
+        print("note: cells are not legalized, so keep-outs are not checked for cells")
+    elif facts["cells_in_keepouts"]:
         failures.append("%d cells in keep-outs, such as %s" % (len(facts["cells_in_keepouts"]), facts["cells_in_keepouts"][0]))
     for r in facts["rows"]:
         if any(covers(b, r) for b in blockages):
@@ -140,36 +204,79 @@ def check(facts, settings, order):
             failures.append("a row runs under a macro at %s" % r[:2])
             break
 
-    # South edge against the written order
+    # Signal pins against the written order: edge, layer and place of every pin
     pins = {}
     for pin in facts["pins"]:
         pins.setdefault(pin["name"], []).append(pin)
-    stream_layer = settings.get("ISLAY_STREAM_LAYER", "")
-    listed = set()
-    previous = None
-    if not order:
+    layers = order["layers"]
+    for edge in ("south", "west", "north"):
+        if edge not in layers:
+            failures.append("the pin order gives no layer for the %s edge" % edge)
+    south_layer, south_pitch = layers.get("south", ("", None))
+    west_layer, west_pitch = layers.get("west", ("", None))
+    tracks = facts.get("tracks", {})
+    written = {}
+    if not order["south"]:
         failures.append("the pin order document has no south-edge table")
-    for index, name, direction, x in order:
-        if name in listed:
+    for index, name, direction, x in order["south"]:
+        if name in written:
             failures.append("pin %s is listed twice" % name)
-        listed.add(name)
+        if south_layer in tracks and abs(nearest_track(x, tracks[south_layer]["x"]) - x) > PIN_TOLERANCE:
+            failures.append("the pin order puts %s at x = %.3f, off the %s tracks" % (name, x, south_layer))
+        written[name] = ("south", south_layer, x, direction)
+    try:
+        channels = {"C1": (max(m["box"][3] for m in row("u_st")), min(m["box"][1] for m in row("u_gn"))),
+                    "C2": (by_name["u_ibuf.u_macro"]["box"][3], min(m["box"][1] for m in row("u_fa")))}
+    except (KeyError, ValueError):
+        channels = {}
+    if not order["west"]:
+        failures.append("the pin order document has no west-edge table")
+    for group, channel, ports in order["west"]:
+        if channel not in channels or west_pitch is None or west_layer not in tracks:
+            failures.append("group %s has no place: channel %s, west layer %s" % (group, channel, west_layer))
+            continue
+        low, high = channels[channel]
+        first = (low + high) / 2 - (len(ports) - 1) * west_pitch / 2
+        for position, name in enumerate(ports):
+            if name in written:
+                failures.append("pin %s is listed twice" % name)
+            y = nearest_track(first + position * west_pitch, tracks[west_layer]["y"])
+            written[name] = ("west", west_layer, y, None)
+    for name, (edge, layer, place, direction) in written.items():
         shapes = pins.get(name, [])
         if len(shapes) != 1:
             failures.append("pin %s has %d shapes" % (name, len(shapes)))
             continue
         shape = shapes[0]
-        centre = (shape["box"][0] + shape["box"][2]) / 2
-        if shape["layer"] != stream_layer:
-            failures.append("pin %s is on %s, not %s" % (name, shape["layer"], stream_layer))
-        if abs(shape["box"][1] - die[1]) > TOLERANCE:
-            failures.append("pin %s is not on the south edge" % name)
-        if abs(centre - x) > TOLERANCE:
-            failures.append("pin %s is at x = %.3f, the pin order says %.3f" % (name, centre, x))
-        if shape["direction"].lower() != direction:
+        placed_edge = edge_of(shape["box"], die)
+        if placed_edge is None:
+            failures.append("pin %s does not touch an edge of the die" % name)
+            continue
+        if placed_edge != edge:
+            failures.append("pin %s is on the %s edge, the pin order says the %s edge" % (name, placed_edge, edge))
+            continue
+        if shape["layer"] != layer:
+            failures.append("pin %s is on %s, the pin order says %s" % (name, shape["layer"], layer))
+        axis = "x" if edge == "south" else "y"
+        centre = (shape["box"][0] + shape["box"][2]) / 2 if axis == "x" else (shape["box"][1] + shape["box"][3]) / 2
+        if abs(centre - place) > PIN_TOLERANCE:
+            failures.append("pin %s is at %s = %.3f, the pin order says %.3f" % (name, axis, centre, place))
+        if direction and shape["direction"].lower() != direction:
             failures.append("pin %s is %s, the pin order says %s" % (name, shape["direction"], direction))
+    for name, shapes in pins.items():
+        if name not in written and not any(s["type"] in ("POWER", "GROUND") for s in shapes):
+            failures.append("pin %s is not in the pin order" % name)
+
+    # Streams: one pitch, west to east, clear of IBUF
+    previous = None
+    for index, name, direction, x in order["south"]:
+        shapes = pins.get(name, [])
+        if len(shapes) != 1:
+            continue
+        centre = (shapes[0]["box"][0] + shapes[0]["box"][2]) / 2
         group = name.split("_")[0]
-        if previous and previous[0] == group and abs(centre - previous[1] - 4.8) > TOLERANCE:
-            failures.append("pin %s breaks the 4.8 um pitch" % name)
+        if south_pitch and previous and previous[0] == group and abs(centre - previous[1] - south_pitch) > PIN_TOLERANCE:
+            failures.append("pin %s breaks the %s um pitch" % (name, south_pitch))
         if previous and centre <= previous[1]:
             failures.append("pin %s is not east of the pin before it" % name)
         previous = (group, centre)
@@ -182,33 +289,11 @@ def check(facts, settings, order):
             if group == "out" and centre < ibuf_box[2]:
                 failures.append("output stream pin %s is not east of IBUF" % name)
     for name in pins:
-        if STREAM.match(name) and name not in listed:
-            failures.append("stream pin %s is not in the pin order" % name)
+        if STREAM.match(name) and written.get(name, ("",))[0] != "south":
+            failures.append("stream pin %s is not in the south-edge order" % name)
 
-    # West edge: APB beside C1, clock, reset, scan and BIST beside C2
-    west_layer = settings.get("ISLAY_WEST_LAYER", "")
-    try:
-        c1 = (max(m["box"][3] for m in row("u_st")), min(m["box"][1] for m in row("u_gn")))
-        c2 = (by_name["u_ibuf.u_macro"]["box"][3], min(m["box"][1] for m in row("u_fa")))
-    except (KeyError, ValueError):
-        c1 = c2 = (0.0, 0.0)
-    for name, shapes in pins.items():
-        if STREAM.match(name) or shapes[0]["type"] in ("POWER", "GROUND"):
-            continue
-        for shape in shapes:
-            y = (shape["box"][1] + shape["box"][3]) / 2
-            if abs(shape["box"][0] - die[0]) > TOLERANCE:
-                failures.append("pin %s is not on the west edge" % name)
-            if shape["layer"] != west_layer:
-                failures.append("pin %s is on %s, not %s" % (name, shape["layer"], west_layer))
-            if APB.match(name) and not c1[0] <= y <= c1[1]:
-                failures.append("APB pin %s is not beside C1" % name)
-            if LOWER.match(name) and not c2[0] <= y <= c2[1]:
-                failures.append("pin %s is not beside C2" % name)
-            if not APB.match(name) and not LOWER.match(name):
-                failures.append("pin %s has no planned place" % name)
-
-    # Supply: five taps per rail on TopMetal1 along the north edge, nothing on TopMetal2
+    # Supply: five taps per rail along the north edge, nothing on TopMetal2
+    north_layer = layers.get("north", ("", None))[0]
     for rail, offset in (("VDD", 0.0), ("VSS", 30.0)):
         shapes = pins.get(rail, [])
         if len(shapes) != 5:
@@ -216,11 +301,11 @@ def check(facts, settings, order):
         centres = sorted((s["box"][0] + s["box"][2]) / 2 for s in shapes)
         for k, centre in enumerate(centres):
             wanted = die[0] + width * (2 * k + 1) / 10 + offset
-            if abs(centre - wanted) > 0.5:
+            if abs(centre - wanted) > TAP_TOLERANCE:
                 failures.append("%s tap %d is at x = %.2f, not %.2f" % (rail, k, centre, wanted))
         for shape in shapes:
-            if shape["layer"] != "TopMetal1" or abs(shape["box"][3] - die[3]) > TOLERANCE:
-                failures.append("%s pin is not on TopMetal1 at the north edge" % rail)
+            if shape["layer"] != north_layer or abs(shape["box"][3] - die[3]) > TOLERANCE:
+                failures.append("%s pin is not on %s at the north edge" % (rail, north_layer))
     for name, shapes in pins.items():
         if name not in ("VDD", "VSS") and any(s["type"] in ("POWER", "GROUND") for s in shapes):
             failures.append("supply pin %s is not one of the taps" % name)
@@ -295,10 +380,12 @@ def main():
     parser.add_argument("facts", help="JSON written by export_placed.py")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pin-order", default="doc/pin_order.rst")
+    parser.add_argument("--global", dest="legal", action="store_false",
+                        help="the database is globally placed, and its cells are not legal yet")
     args = parser.parse_args()
     with open(args.facts) as handle:
         facts = json.load(handle)
-    failures = check(facts, read_settings(args.config), read_pin_order(args.pin_order))
+    failures = check(facts, read_settings(args.config), read_pin_order(args.pin_order), args.legal)
     for failure in failures:
         print("FAIL " + failure)
     print("FLOORPLAN CHECK %s (%d faults)" % ("FAIL" if failures else "PASS", len(failures)))

@@ -25,6 +25,41 @@ def stream_pin_under_ibuf(facts, settings):
     return facts, settings, "in_data[5] lies under IBUF"
 
 
+def swap_pins(facts, first, second):
+    for pin in facts["pins"]:
+        if pin["name"] in (first, second):
+            pin["name"] = second if pin["name"] == first else first
+
+
+def swapped_stream_pins(facts, settings):
+    swap_pins(facts, "in_data[3]", "in_data[4]")
+    return facts, settings, "pin in_data[3] is at x = 162.720, the pin order says 157.920"
+
+
+def swapped_apb_pins(facts, settings):
+    swap_pins(facts, "paddr[6]", "paddr[7]")
+    return facts, settings, "pin paddr[6] is at y ="
+
+
+def scan_pin_one_track_up(facts, settings):
+    pin = next(p for p in facts["pins"] if p["name"] == "scan_out[2]")
+    pin["box"][1] += 0.42
+    pin["box"][3] += 0.42
+    return facts, settings, "pin scan_out[2] is at y ="
+
+
+def west_pin_on_metal2(facts, settings):
+    pin = next(p for p in facts["pins"] if p["name"] == "pwdata[3]")
+    pin["layer"] = "Metal2"
+    return facts, settings, "pin pwdata[3] is on Metal2, the pin order says Metal3"
+
+
+def stream_pin_on_west_edge(facts, settings):
+    pin = next(p for p in facts["pins"] if p["name"] == "out_last")
+    pin["box"] = [facts["die"][0], 900.0, facts["die"][0] + 2.0, 900.3]
+    return facts, settings, "pin out_last is on the west edge, the pin order says the south edge"
+
+
 def cells_in_sliver(facts, settings):
     facts["cells_in_keepouts"] = ["u_fft.stray_reg"]
     return facts, settings, "cells in keep-outs"
@@ -51,7 +86,8 @@ def crowded_core(facts, settings):
     return facts, settings, "utilization"
 
 
-CASES = [flipped_gain_macro, stream_pin_under_ibuf, cells_in_sliver, tap_on_top_metal2, thin_macro_grid,
+CASES = [flipped_gain_macro, stream_pin_under_ibuf, swapped_stream_pins, swapped_apb_pins, scan_pin_one_track_up,
+         west_pin_on_metal2, stream_pin_on_west_edge, cells_in_sliver, tap_on_top_metal2, thin_macro_grid,
          routing_up_to_top_metal1, crowded_core]
 
 
@@ -65,9 +101,10 @@ def main():
     for case in CASES:
         bad_facts, bad_settings, expected = case(copy.deepcopy(facts), dict(settings))
         failures = floorplan_check.check(bad_facts, bad_settings, order)
-        if any(expected in failure for failure in failures):
+        matched = [failure for failure in failures if expected in failure]
+        if matched:
             passed += 1
-            print("ok %s" % case.__name__)
+            print("ok %s: %s" % (case.__name__, matched[0]))
         else:
             failed += 1
             print("MISSED %s: expected a failure with '%s', got %s" % (case.__name__, expected, failures[:3]))

@@ -14,7 +14,14 @@ timing in every mode at every corner, LVS, IR drop and the other layout checks, 
 misses that remain are listed in signoff/pending and below (`signoff_run3`: SIGNOFF
 OPEN, 27 checks passed, four open). RTL freeze is declared at commit `c29e22f`, the last
 one that changed rtl/. From here an RTL change needs a reason from a report, a review or
-a failing test. The first one due is the BIST broadcast register (runs/route_run4.rst).
+a failing test.
+
+One RTL change has been made since the freeze, in commit `36d2665`. The BIST broadcast
+register in `wfc_mbist` held 64 copies of a two-bit pattern. Synthesis merged them, so
+sign-off's rtl check could not pair the final netlist with the RTL, and when synthesis kept
+them apart their 64 nets crossed the die and overflowed global routing in row R3
+(runs/route_run4.rst, 7,812 units). Each macro row now has its own broadcast register with
+the two pattern bits, and its macros take their BIST inputs from it.
 
 ## Targets and results
 
@@ -98,9 +105,10 @@ Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 ## Building and testing
 
 The test command is `make check`. It runs the reference model's tests, the sign-off
-function checks (lock, design, bench, coverage, mutants), the flow through placement
-with its gate, the floorplan and scan check and sign-off's early run, and the project's
-own reset and scan-shift scripts. `.ci/run` installs what is missing and calls it.
+function checks (lock, design, bench, coverage, mutants), the flow through global
+placement with its gate, the floorplan and scan check and sign-off's early run on that
+database, and the project's own reset and scan-shift scripts. Legal placement is left to
+`make signoff`. `.ci/run` installs what is missing and calls it.
 
 | Command | What it does |
 |---|---|
