@@ -18,6 +18,12 @@ bench:
 check:
 	bash signoff/check.sh
 
+# Own SRAM model against the kit's, cycle by cycle
+SRAM_CHECK_OUT ?= build/sram_model_check
+.PHONY: sram-model-check
+sram-model-check:
+	python3 tb/models/check_sram_model.py --out $(SRAM_CHECK_OUT)
+
 # Routed database with the lockup nets named apart, as sign-off reads it
 FINAL_ODB := build/be/final/islay_wfc.odb
 $(FINAL_ODB): $(ECO_RESULTS)/6_final.odb flow/scripts/final_names.tcl

@@ -43,7 +43,8 @@
       "+test=resets +seed=7",
       "+test=cdc +seed=3",
       "+test=bist",
-      "+test=edges"
+      "+test=edges",
+      "+test=bist_stuck +sram_stuck=u_gn3.u_macro +sram_stuck_bit=5"
     ]
   },
   "spec": "doc/specification.rst",

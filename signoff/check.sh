@@ -21,6 +21,10 @@ function_pid=$!
 make --no-print-directory model
 record model $?
 
+# The bench's own SRAM model against the kit's
+make --no-print-directory sram-model-check
+record sram-model $?
+
 source flow/ci.sh
 set +e
 ( set -e; flow_global )

@@ -14,8 +14,10 @@ synth = "$synth/islay_wfc.v"
 odb = "$final/islay_wfc.odb"
 gds = "$backend/results/ihp-sg13g2/islay_wfc/eco/6_final.gds"
 
+# Own simulation model, which can hold one bit of a named macro at 0 for the bist_stuck run
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 
 # The kit's main rules; its extra rules are left out as at a release, since the block has
 # over 10,000 cells and on route_run1 two of their parts were still running after 6 hours

@@ -26,6 +26,10 @@ module islay_wfc_tb;
   localparam longint BIST_DONE_EDGE = 20_508;
   localparam int REFUSED_EDGES_AFTER_PRESET = 4;
 
+  // A bit stuck at 0 is first read as 1 at operation 3,072 of March C- (after w0 and r0 w1
+  // over 1,024 words), and its compare lands as late after it as bist_done after the last
+  localparam longint FIRST_MISMATCH_EDGE = BIST_DONE_EDGE - 20_480 + 3_072;
+
   // Fill patterns that show a short vector file
   localparam logic [63:0] UNLOADED_BEAT = 64'hDEAD_F00D_0BAD_CAFE;
   localparam logic [127:0] UNLOADED_RECORD = {4{32'hDEAD_F00D}};
@@ -1883,6 +1887,129 @@ module islay_wfc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // bist_stuck
+
+  // This run needs a faulty macro. The SRAM model reads one bit of every word as 0 in the
+  // macro that +sram_stuck names, so March C- finds it at the first r1 of background 0.
+
+  // Returns the clk edge after bist_en at which bist_fail rose, which must come before
+  // bist_done and stay high up to it
+  task automatic wait_bist_fail(input string what, output longint fail_edge);
+    activity = what;
+    fail_edge = -1;
+    while (seen_bist_fail !== 1'b1) begin
+      @(posedge clk);
+      if (seen_bist_done === 1'b1)
+        fail($sformatf("%s: bist_done rose with bist_fail %b on a faulty macro", what, seen_bist_fail));
+    end
+    fail_edge = cycle - 1 - bist_rise_cycle;
+    $display("bist_stuck: %s, bist_fail rose at clk edge %0d after bist_en", what, fail_edge);
+    if (fail_edge < FIRST_MISMATCH_EDGE - 4 || fail_edge > FIRST_MISMATCH_EDGE + 4)
+      fail($sformatf("%s: bist_fail rose at clk edge %0d after bist_en, expected within 4 of %0d (first r1 read)",
+                     what, fail_edge, FIRST_MISMATCH_EDGE));
+  endtask
+
+  task automatic wait_bist_done_failed(input string what);
+    activity = what;
+    while (seen_bist_done !== 1'b1) begin
+      @(posedge clk);
+      if (seen_bist_fail !== 1'b1)
+        fail($sformatf("%s: bist_fail fell before bist_done", what));
+    end
+  endtask
+
+  task automatic hold_bist_outputs(input int edges, input logic done, input string what);
+    activity = what;
+    repeat (edges) begin
+      @(posedge clk);
+      if (seen_bist_done !== done || seen_bist_fail !== 1'b1)
+        fail($sformatf("%s: bist_done and bist_fail are %b%b while bist_en stays high, expected %b1",
+                       what, seen_bist_done, seen_bist_fail, done));
+    end
+  endtask
+
+  // bist_en falls, the synchronizer takes two edges, the sequencer spends one idle cycle
+  // before and one after bist_mode_q falls, and both outputs then fall together
+  task automatic leave_failed_bist(input logic done, input string what);
+    longint fall_cycle;
+    int fall_edge;
+    activity = what;
+    wait_inside_clk_cycle();
+    bist_en = 1'b0;
+    fall_cycle = cycle;
+    refuse_until = $realtime + CLEAR_CYCLES * clk_period_ns;
+    fall_edge = -1;
+    for (int edge_count = 1; edge_count <= 16 && fall_edge < 0; edge_count++) begin
+      @(posedge clk);
+      if (seen_bist_fail === 1'b0 && seen_bist_done === 1'b0)
+        fall_edge = cycle - 1 - fall_cycle;
+      else if (seen_bist_done !== done || seen_bist_fail !== 1'b1)
+        fail($sformatf("%s: bist_done and bist_fail are %b%b at clk edge %0d after bist_en fell",
+                       what, seen_bist_done, seen_bist_fail, edge_count));
+    end
+    if (fall_edge < 0)
+      fail($sformatf("%s: bist_done and bist_fail stay %b%b 16 clk edges after bist_en fell", what, seen_bist_done, seen_bist_fail));
+    $display("bist_stuck: %s, bist_done and bist_fail fell at clk edge %0d after bist_en fell", what, fall_edge);
+    if (fall_edge < 3)
+      fail($sformatf("%s: bist_done and bist_fail fell at clk edge %0d after bist_en fell, before its synchronizer could pass it",
+                     what, fall_edge));
+  endtask
+
+  task automatic test_bist_stuck();
+    localparam int HOLD_EDGES = 2_000;
+    longint fail_edge;
+    watchdog_cycles = 200_000;
+    if (!$test$plusargs("sram_stuck="))
+      fail("the bist_stuck run needs +sram_stuck naming one SRAM macro");
+    power_on_reset();
+
+    // Full March test: bist_done at its usual edge with bist_fail high, both held
+    enter_bist_while_idle("BIST on a faulty macro");
+    wait_bist_fail("BIST on a faulty macro", fail_edge);
+    wait_bist_done_failed("BIST on a faulty macro");
+    check_bist_length("BIST on a faulty macro");
+    hold_bist_outputs(HOLD_EDGES, 1'b1, "result of the failed BIST");
+    leave_failed_bist(1'b1, "leaving the failed BIST");
+    wait_core_ready("after the failed BIST");
+
+    // Stopped by bist_en after the mismatch: bist_fail alone, then the same exit
+    enter_bist_while_idle("BIST on a faulty macro, stopped after the mismatch");
+    wait_bist_fail("BIST on a faulty macro, stopped after the mismatch", fail_edge);
+    hold_bist_outputs(HOLD_EDGES, 1'b0, "bist_fail before bist_done");
+    leave_failed_bist(1'b0, "stopping BIST after the mismatch");
+    wait_core_ready("after the stopped BIST");
+
+    // Stopped by rst_n with bist_en still high: both outputs fall while rst_n is low
+    enter_bist_while_idle("BIST on a faulty macro, ended by rst_n");
+    wait_bist_fail("BIST on a faulty macro, ended by rst_n", fail_edge);
+    activity = "rst_n during the failing BIST";
+    wait_inside_clk_cycle();
+    flush_expected();
+    frames_since_reset = 0;
+    rst_n = 1'b0;
+    #(clk_period_ns / 4.0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done and bist_fail are %b%b just after rst_n fell", bist_done, bist_fail));
+    repeat (RESET_CYCLES) @(posedge clk);
+    if (seen_bist_done !== 1'b0 || seen_bist_fail !== 1'b0)
+      fail($sformatf("bist_done and bist_fail are %b%b while rst_n is low", seen_bist_done, seen_bist_fail));
+    bist_en = 1'b0;
+    refuse_until = $realtime + CLEAR_CYCLES * clk_period_ns;
+    wait_inside_clk_cycle();
+    rst_n = 1'b1;
+    clear_gain_model();
+    wait_core_ready("after rst_n ended the failing BIST");
+
+    // A new request starts over and fails again at the same edges
+    enter_bist_while_idle("BIST on a faulty macro after rst_n");
+    wait_bist_fail("BIST on a faulty macro after rst_n", fail_edge);
+    wait_bist_done_failed("BIST on a faulty macro after rst_n");
+    check_bist_length("BIST on a faulty macro after rst_n");
+    leave_failed_bist(1'b1, "leaving the BIST after rst_n");
+    wait_core_ready("after the last failed BIST");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // edges
 
   // Runs the frames of a case in order, each checked against the model and followed by
@@ -1969,6 +2096,7 @@ module islay_wfc_tb;
       "resets":       test_resets();
       "cdc":          test_cdc();
       "bist":         test_bist();
+      "bist_stuck":   test_bist_stuck();
       "edges":        test_edges();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
