@@ -66,6 +66,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Gated clocks with far loads
+# A clock gate (sg13g2_slgcp_1) is a weak driver, and repair_design leaves clock nets alone.
+# In route_run6 the tree builder left u_mbist's gate driving a delay buffer 740 um away,
+# across R2 and R3, with 2.25 ns of slew at slow. Loads of a gate's output more than 300 um
+# from the gate are given a buf_16 beside it.
+set reach [ord::microns_to_dbu 300.0]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  lassign [lrange [$output getAvgXY] 1 2] gate_x gate_y
+  set far {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    lassign [lrange [$load getAvgXY] 1 2] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} { lappend far $load }
+  }
+  if {![llength $far]} continue
+  incr count
+  set buffer [odb::dbInst_create $block $buffer_master "gate_far_buffer_$count"]
+  set far_net [odb::dbNet_create $block "gate_far_net_$count"]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  foreach load $far {
+    $load disconnect
+    $load connect $far_net
+  }
+  $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 "[llength $far] far loads of [$inst getName]/GCLK moved behind gate_far_buffer_$count"
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
