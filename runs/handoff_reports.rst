@@ -10,6 +10,12 @@ written from sign-off run signoff_run3 on the final database of route_run3 after
 step of commit ad4d29b. The block is not signed off, and a new run replaces the figures
 below.
 
+The reports were written again from signoff_run4 on route_run6. There the workload's
+power is 44.4 mW, the worst drop 0.68% on VDD (8.18 mV) and 0.61% on VSS (7.33 mV), and
+the worst current density at 1.25 times 69.0% of the DC limit, on a VSS Metal1 followpin
+at (2650.34, 631.26) um under the R3 read registers, against a limit of 70%. The tables
+below still hold the figures of signoff_run3.
+
 Workload and power
 ------------------
 

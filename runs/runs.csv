@@ -17,4 +17,8 @@ place_run7,uncommitted,placed (flip-flops kept apart),0.020,0.000,,,,
 route_run4,uncommitted,global route stopped with overflow,,,,7812,,
 signoff_run2,3c807cc,sign-off on route_run3,0.006,0.000,0.040,0,25,3758545
 signoff_run3,ad4d29b,sign-off on route_run3 after the grid step,0.006,0.000,0.040,0,0,3758545
-route_run5,36fcc47,global route stopped with congestion (scan chain across R3),,,,1514 cells,,
+route_run5,36fcc47,global route stopped (scan chain across R3; overflow column counts congested cells),,,,1514,,
+route_run6_global,29cc584,global route,0.062,0.000,0.100,0,,
+route_run6_routed,29cc584,routed and extracted (corner scale),-0.20,-0.37,-0.19,0,0,
+route_run6,819dcf8,timing ECO in three rounds and GDS,0.01,0.000,0.05,0,0,3766603
+signoff_run4,fda8088,sign-off on route_run6,0.013,0.000,0.046,0,0,3766603

@@ -7,12 +7,12 @@ half-plane modes, transforms the prediction back and streams out the predicted m
 commands. It is one flat block, `islay_wfc`, on IHP SG13G2 at 103 MHz, with eleven
 1024x64 SRAMs and gains loaded over APB.
 
-![Routed layout, run route_run3](runs/routed.png)
+![Routed layout, run route_run6](runs/routed.png)
 
-The block is **not signed off**. The routed GDS of run `route_run3` passes sign-off's
-timing in every mode at every corner, LVS, IR drop and the other layout checks, and the
-misses that remain are listed in signoff/pending and below (`signoff_run3`: SIGNOFF
-OPEN, 27 checks passed, four open). RTL freeze is declared at commit `c29e22f`, the last
+The block is **not signed off**. The routed GDS of run `route_run6` passes sign-off's
+timing in every mode at every corner, LVS, DRC (main rules), IR drop, the rtl comparison
+and mutants, and two checks remain open, listed in signoff/pending and below
+(`signoff_run4`: SIGNOFF OPEN, 28 checks passed, clocks and electrical open). RTL freeze is declared at commit `c29e22f`, the last
 one that changed rtl/. From here an RTL change needs a reason from a report, a review or
 a failing test.
 
@@ -25,47 +25,47 @@ the two pattern bits, and its macros take their BIST inputs from it.
 
 ## Targets and results
 
-Each figure names the run that made it. Bench and synthesis figures come from the RTL of
-commit `c29e22f`. Placement, routing, the ECO and the views come from the flow of commits
-`5005d56`, `2128e7f` and `ad4d29b` (runs `place_run6` and `route_run3`, whose clock-tree
-step predates the clock-gate case added in `2128e7f`; `f2cb3fd` moved the corner scale
-into one file, and the scaled parasitics and timing models it writes are byte for byte
-the same), and sign-off from `signoff run
-signoff/islay_wfc.toml --record` on that layout (run `signoff_run3`, runs/signoff.csv).
+Each figure names the run that made it. Bench, synthesis and sign-off figures come from
+the RTL of commit `36d2665`. Run `route_run6` was built from a clean checkout: placement
+and the clock tree at commit `396476e`, routing from `29cc584`, and the ECO's three rounds
+with the scripts of `819dcf8` (runs/route_run6.rst says which round ran with which
+script). Sign-off is `signoff run signoff/islay_wfc.toml --record` on that layout at
+commit `fda8088` (run `signoff_run4`, runs/signoff.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last input beat to last command beat | 60,000 cycles | 58,629 | bench `workload`, `signoff_run3` |
-| Frame interval, frames back to back | 68,000 cycles | 58,629 | bench `saturated`, `signoff_run3` |
-| Cells, planned about 32,000 | 64,000 ceiling | 30,059 (36,714 with ABC buffers) | `signoff_run3` size |
+| Latency, last input beat to last command beat | 60,000 cycles | 58,629 | bench `workload`, `signoff_run4` |
+| Frame interval, frames back to back | 68,000 cycles | 58,629 | bench `saturated`, `signoff_run4` |
+| Cells, planned about 32,000 | 64,000 ceiling | 29,993 (36,620 with ABC buffers) | `signoff_run4` size |
 | Lane count | 1 to 2 | 1 (two lanes give 39,038 cells) | `synth_lanes2` |
-| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.006 / +2.715 / +3.713 ns (mbist the same) | `signoff_run3` |
-| Setup slack, shift, slow / typical / fast | 0 ns | +2.855 / +5.627 / +7.171 ns | `signoff_run3` |
-| Hold slack, every mode, slow / typical / fast | 0 ns | +0.058 / +0.097 / +0.040 ns | `signoff_run3` |
-| Port register skew from the mean clock arrival | 0.5 ns | 0.511 ns, one APB response register (open) | `signoff_run3` |
-| Clock pin slew at typical | 150 ps | 83 ps | `signoff_run3` |
-| Slew, capacitance and fanout limits | none over | 33 pins over 1 ns of slew at slow (worst 2.005 ns), one output at 309 fF of 300, one SRAM pin 0.408 ns at fast of 0.38 (open) | `signoff_run3` |
-| Global route overflow | 0 | 0 | `route_run3` |
-| Router violations and antennas | 0 | 0 and 0 | `route_run3`, `signoff_run3` |
-| DRC, the kit's KLayout deck (main rules) | clean | clean (after the grid step; 25 markers in signoff_run2) | `signoff_run3` |
-| LVS | clean | clean, the SRAMs as the kit's black boxes | `signoff_run3` |
-| Utilization at 1.6:1, long side south | 52% | 52.38% (cells 11.92%, macros 40.46% of the core) | `route_run3`, signoff/scripts/utilization.py |
-| Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7.30 mm2, 1.61:1), core 3,408.00 x 2,105.46 um | `route_run3` |
-| Bench on RTL, 11 runs | pass | pass | `signoff_run3` bench |
-| Bench on the synthesized and final netlists, BIST included | pass | pass (22 items) | `signoff_run3` gatesim |
-| Line and branch coverage | 90% | 98.9% and 98.1% | `signoff_run3` coverage |
-| Mutants caught, all modules / control | 85% / 70% | 83.3% / 90% | `signoff_run3` mutants |
-| Equivalence, final netlist against synthesis | proved | proved | `signoff_run3` |
-| Final netlist against the RTL | proved | not matched (merged flip-flops) | `signoff_run3` rtl |
-| Power of the workload's busy span | planned 100 mW | 43.3 mW | `signoff_run3` |
-| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.69% VDD, 0.59% VSS | `signoff_run3` |
-| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 53.6% (a Metal1 followpin under the R3 read registers) | `signoff_run3`, signoff/scripts/current_density.py |
-| Scan shift through every chain, final netlist | pass | pass, 8 chains of 697 to 698 flops | `make own-scan` on route_run3 |
-| No unknown control output after reset, final netlist | pass | pass | `make own-reset` on route_run3 |
+| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.013 / +2.584 / +3.627 ns (mbist the same) | `signoff_run4` |
+| Setup slack, shift, slow / typical / fast | 0 ns | +3.747 / +6.124 / +7.462 ns | `signoff_run4` |
+| Hold slack, every mode, slow / typical / fast | 0 ns | +0.121 / +0.078 / +0.046 ns | `signoff_run4` |
+| Port register skew from the mean clock arrival | 0.5 ns | 1.064 ns at slow, u_mbist.done_q (open) | `signoff_run4` |
+| Clock pin slew at typical | 150 ps | 794 ps on 43 pins of u_mbist's gated tree (open) | `signoff_run4` |
+| Slew, capacitance and fanout limits | none over | 15 pins over 1 ns of slew at slow, worst 1.636 ns (open); capacitance and SRAM pins pass | `signoff_run4` |
+| Global route overflow | 0 | 0 | `route_run6` |
+| Router violations and antennas | 0 | 0 and 0 | `route_run6`, `signoff_run4` |
+| DRC, the kit's KLayout deck (main rules) | clean | clean, with the grid clearance at the grid stage | `signoff_run4` |
+| LVS | clean | clean, the SRAMs as the kit's black boxes | `signoff_run4` |
+| Utilization at 1.6:1, long side south | 52% | 52.49% | `route_run6`, signoff/scripts/utilization.py |
+| Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um | `route_run6` |
+| Bench on RTL, 12 runs | pass | pass | `signoff_run4` bench |
+| Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass (24 items) | `signoff_run4` gatesim |
+| Line and branch coverage | 90% | 99.1% and 98.3% | `signoff_run4` coverage |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | `signoff_run4` mutants |
+| Equivalence, final netlist against synthesis | proved | proved | `signoff_run4` |
+| Final netlist against the RTL | proved | pass (flip-flops kept apart in synthesis) | `signoff_run4` rtl |
+| Power of the workload's busy span | planned 100 mW | 44.4 mW | `signoff_run4` |
+| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.68% VDD, 0.61% VSS | `signoff_run4` |
+| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 69.0% (a VSS Metal1 followpin under the R3 read registers) | `signoff_run4`, signoff/scripts/current_density.py |
+| Scan shift through every chain, final netlist | pass | pass, 8 chains of 708 to 709 flops | `make own-scan` on route_run6 |
+| No unknown control output after reset, final netlist | pass | pass | `make own-reset` on route_run6 |
 
-Runtimes of route_run3 (8 threads): placement 22 min (4 threads), clock tree 3.1 min,
-global route 17.1 min, detailed route 50.1 min, fill and final report 7.3 min, timing
-ECO 30 min, final report and GDS of the ECO variant 13 min, sign-off 53 min.
+Runtimes of route_run6 (8 threads): placement 23 min (4 threads), clock tree 4.3 min,
+global route 17.8 min, detailed route 38.8 min, fill and final report 6 min, timing ECO in
+three rounds 32, 17 and 29 min, final report and GDS of the ECO variant 10 min, views 7 min,
+sign-off 49 min.
 
 ## What is closed and what is open
 
@@ -80,16 +80,13 @@ sign-off) and the project's own scripts.
 
 Open, each in signoff/pending with its figure:
 
-- `electrical`: 33 pins over the 1 ns slew limit at slow, one output 9 fF over 300 fF,
-  one SRAM pin 28 ps over its slew limit at fast. The ECO's antenna repair added diodes
-  after its slew repair, so it needs a second slew repair.
-- `clocks`: one APB response register 11 ps over the 0.5 ns port skew limit at slow;
-  the tree step balances the stream ports' registers only.
-- `rtl`: the final netlist cannot be paired with the RTL because synthesis merges equal
-  flip-flops. Keeping them apart passes the check but overflowed global routing
-  (`route_run4`), because the BIST broadcast register holds 64 copies of two bits. The
-  fix is an RTL change in `wfc_mbist`, with its reason in runs/route_run4.rst.
-- `mutants`: 25 of 30 caught (bar 85%), with the five survivors explained in tb/README.rst.
+- `clocks`: u_mbist's one clock gate now clocks the BIST registers of every macro row, in
+  C1 and C2. The ECO's buffer beside the gate mended 2.25 ns of slew on the branch to C2
+  but made it early, so `u_mbist.done_q` sits 1.064 ns from the mean at slow, and a leaf
+  buffer of that tree drives 20 registers with 794 ps of slew at typical. The fix belongs
+  at the clock-tree step.
+- `electrical`: 15 pins over the 1 ns slew limit at slow (worst 1.636 ns), on nets that
+  the last ECO round's antenna repair gave diodes after its slew repair.
 
 The kit's extra DRC rules were left out, as a release does for a design of over 10,000
 cells, and density was not checked.
