@@ -21,4 +21,4 @@ route_run5,36fcc47,global route stopped (scan chain across R3; overflow column c
 route_run6_global,29cc584,global route,0.062,0.000,0.100,0,,
 route_run6_routed,29cc584,routed and extracted (corner scale),-0.20,-0.37,-0.19,0,0,
 route_run6,819dcf8,timing ECO in three rounds and GDS,0.01,0.000,0.05,0,0,3766603
-signoff_run4,fda8088,sign-off on route_run6,0.013,0.000,0.046,0,0,3766603
+signoff_run4,6857474,sign-off on route_run6,0.013,0.000,0.046,0,0,3766603

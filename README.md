@@ -30,7 +30,7 @@ the RTL of commit `36d2665`. Run `route_run6` was built from a clean checkout: p
 and the clock tree at commit `396476e`, routing from `29cc584`, and the ECO's three rounds
 with the scripts of `819dcf8` (runs/route_run6.rst says which round ran with which
 script). Sign-off is `signoff run signoff/islay_wfc.toml --record` on that layout at
-commit `fda8088` (run `signoff_run4`, runs/signoff.csv).
+commit `6857474` (run `signoff_run4`, runs/signoff.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
