@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
     $load disconnect
     $load connect $far_net
   }
-  $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+  $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   utl::info FLW 962 "[llength $far] far loads of [$inst getName]/GCLK moved behind gate_far_buffer_$count"
 }
