@@ -7,7 +7,7 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export ISLAY_SDC = $(ISLAY_FLOW_DIR)/constraints/flow.sdc
-export PRE_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_sram_detach.tcl
+export PRE_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(ISLAY_FLOW_DIR)/scripts/cts_post.tcl
 export ISLAY_SRAM_EARLY_NS = 0.9
 

@@ -119,6 +119,131 @@ foreach entry $tree {
 utl::info FLW 972 "$moved register clock pins moved from branch nets to leaf nets"
 estimate_parasitics -placement
 
+# Clock nets over the fanout limit
+# The tree builder builds small gated trees without sink clustering, and in route_run6 two
+# leaf buffers of u_mbist's gated tree drove 20 and 13 registers, with 794 ps of clock slew
+# at typical (limit 150 ps). Such a net is split along its longer side into parts of at most
+# 8 loads, and each part past the first gets a copy of the buffer on the same input.
+set copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || $input_net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] eq "INPUT"} { lappend loads [lrange [$load getAvgXY] 1 2] $load }
+  }
+  set count [expr {[llength $loads] / 2}]
+  if {$count <= 8} continue
+  set xs {}
+  set ys {}
+  foreach {point load} $loads {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted {}
+  foreach {point load} $loads { lappend sorted [list [lindex $point $axis] $load $point] }
+  set sorted [lsort -integer -index 0 $sorted]
+  set parts [expr {($count + 7) / 8}]
+  set size [expr {($count + $parts - 1) / $parts}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set members [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    incr copies
+    set copy [odb::dbInst_create $block [$inst getMaster] "clk_fanout_copy_$copies"]
+    set copy_net [odb::dbNet_create $block "clk_fanout_net_$copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [lindex $member 2] member_x member_y
+      incr x $member_x
+      incr y $member_y
+      set load [lindex $member 1]
+      $load disconnect
+      $load connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+  }
+  set input_loads 0
+  foreach load [$input_net getITerms] {
+    if {[$load getIoType] eq "INPUT"} { incr input_loads }
+  }
+  utl::info FLW 976 "[$inst getName]: $count loads split into $parts parts, $input_loads loads now on [$input_net getName]"
+}
+utl::info FLW 977 "$copies clock buffers copied for the fanout limit"
+estimate_parasitics -placement
+
+
+# Long clock wires
+# The tree builder places some branch buffers on the far side of a macro row from their
+# loads. In a trial tree of this floorplan a level-5 buffer in C1 drove five leaf buffers in
+# C2 over 700 um of wire, with 1.03 ns of slew at slow (limit 1 ns). A clock net whose
+# farthest load lies more than 400 um from its driver gets a buffer halfway to the far loads,
+# which takes over every load more than half that distance away. The new nets are looked at
+# again in the next pass.
+set reach [ord::microns_to_dbu 400.0]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set relays 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before $relays
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} { set driver $pin }
+    }
+    if {$driver eq ""} continue
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} continue
+      lassign [lrange [$pin getAvgXY] 1 2] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $distance $pin $x $y]
+    }
+    if {$farthest <= $reach} continue
+    set far {}
+    set x 0
+    set y 0
+    foreach entry $loads {
+      lassign $entry distance pin pin_x pin_y
+      if {$distance <= $farthest / 2} continue
+      lappend far $pin
+      incr x $pin_x
+      incr y $pin_y
+    }
+    incr relays
+    set relay [odb::dbInst_create $block $buffer_master "clk_relay_$relays"]
+    set relay_net [odb::dbNet_create $block "clk_relay_net_$relays"]
+    $relay_net setSigType CLOCK
+    [$relay findITerm A] connect $net
+    [$relay findITerm X] connect $relay_net
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $relay_net
+    }
+    $relay setLocation [expr {($driver_x + $x / [llength $far]) / 2}] [expr {($driver_y + $y / [llength $far]) / 2}]
+    $relay setPlacementStatus PLACED
+    utl::info FLW 978 [format "%s: %d loads up to %.0f um away behind clk_relay_%d" [$net getName] [llength $far] \
+      [ord::dbu_to_microns $farthest] $relays]
+  }
+  if {$relays == $before} break
+}
+utl::info FLW 979 "$relays clock buffers halfway along long clock wires"
+
+# New clock buffers go to legal sites before any latency is measured, since a midpoint can
+# lie over a macro row
+detailed_placement
+estimate_parasitics -placement
+set tree [::islay_tree_of clk]
+
 # Register latency of the tree
 lassign [::clock_arrival::measure clk] name pins register_mean
 set register_slow [expr {[dict get $register_mean slow] * 1e9}]
