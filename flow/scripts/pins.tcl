@@ -1,28 +1,74 @@
-# Signal pins of islay_wfc: the streams on the south edge in the written order, clocks,
+# Signal pins of islay_wfc in the written pin order: the streams on the south edge, clocks,
 # APB and test pins on the west edge
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set die_x0 [ord::dbu_to_microns [$die xMin]]
 set die_y0 [ord::dbu_to_microns [$die yMin]]
 
-# South edge from the pin order document
-set order_file $::env(ISLAY_PIN_ORDER)
-set handle [open $order_file r]
-set text [read $handle]
-close $handle
-set south {}
-set in_table 0
-foreach line [split $text "\n"] {
-  if {[regexp {^=+(\s+=+)+\s*$} $line]} {
-    incr in_table
-    continue
+# Cells of one table line, cut at the column starts of its border
+proc table_cells {starts text} {
+  set cells {}
+  foreach start $starts stop [lrange $starts 1 end] {
+    set stop [expr {$stop eq "" ? "end" : $stop - 1}]
+    lappend cells [string trim [string range $text $start $stop]]
   }
-  if {$in_table == 2 && [regexp {^\s*(\d+)\s+(\S+)\s+(input|output)\s+([0-9.]+)\s*$} $line -> index port direction x]} {
-    lappend south [list $index $port $direction $x]
-  }
+  return $cells
 }
-if {[llength $south] == 0} {
-  utl::error FLW 911 "no south-edge pin table in $order_file"
+
+# Rows of the simple table in one section of the pin order document. A row whose first cell
+# is empty continues the row above, as in reStructuredText.
+proc order_table {path title header} {
+  set handle [open $path r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set section 0
+  set borders {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    set next [lindex $lines [expr {$index + 1}]]
+    if {[string trim $line] ne "" && [regexp {^-{3,}\s*$} $next]} {
+      set section [expr {[string trim $line] eq $title}]
+      continue
+    }
+    if {$section && [regexp {^=+( +=+)+ *$} $line]} {
+      lappend borders $index
+      if {[llength $borders] == 3} break
+    }
+  }
+  if {[llength $borders] < 3} {
+    utl::error FLW 909 "no table under '$title' in $path"
+  }
+
+  lassign $borders top middle bottom
+  set starts {}
+  foreach span [regexp -all -inline -indices {=+} [lindex $lines $top]] {
+    lappend starts [lindex $span 0]
+  }
+  set found [table_cells $starts [lindex $lines [expr {$top + 1}]]]
+  if {$middle != $top + 2 || $found ne $header} {
+    utl::error FLW 910 "table under '$title' has columns {$found}, not {$header}"
+  }
+
+  set rows {}
+  foreach text [lrange $lines [expr {$middle + 1}] [expr {$bottom - 1}]] {
+    if {[string trim $text] eq ""} continue
+    set cells [table_cells $starts $text]
+    if {[lindex $cells 0] ne "" || [llength $rows] == 0} {
+      lappend rows $cells
+      continue
+    }
+    set joined {}
+    foreach above [lindex $rows end] below $cells {
+      lappend joined [string trim "$above $below"]
+    }
+    lset rows end $joined
+  }
+  if {[llength $rows] == 0} {
+    utl::error FLW 909 "table under '$title' in $path has no rows"
+  }
+  return $rows
 }
 
 set placed [dict create]
@@ -37,10 +83,42 @@ proc claim {placed_var port} {
   dict set placed $port 1
 }
 
-set stream_layer $::env(ISLAY_STREAM_LAYER)
+# Layer and pitch of each edge
+set order_file $::env(ISLAY_PIN_ORDER)
+set edge_layer [dict create]
+set edge_pitch [dict create]
+foreach row [order_table $order_file "Layers" {Edge Layer {Pitch (um)}}] {
+  lassign $row edge layer pitch
+  if {[dict exists $edge_layer $edge]} {
+    utl::error FLW 910 "layer table lists the [string tolower $edge] edge twice"
+  }
+  if {$pitch ne "" && !([string is double -strict $pitch] && $pitch > 0)} {
+    utl::error FLW 910 "layer table gives the [string tolower $edge] edge a pitch of '$pitch'"
+  }
+  if {[$tech findLayer $layer] eq "NULL"} {
+    utl::error FLW 923 "layer $layer of the [string tolower $edge] edge is not a layer of the technology"
+  }
+  dict set edge_layer $edge $layer
+  dict set edge_pitch $edge $pitch
+}
+foreach edge {South West} {
+  if {![dict exists $edge_layer $edge]} {
+    utl::error FLW 909 "layer table has no row for the [string tolower $edge] edge"
+  }
+}
+if {[dict get $edge_pitch West] eq ""} {
+  utl::error FLW 909 "layer table gives no pitch for the west edge"
+}
+
+# South edge
+set stream_layer [dict get $edge_layer South]
 set expected 1
-foreach row $south {
+foreach row [order_table $order_file "South edge" {Order Port Direction {x (um)}}] {
   lassign $row index port direction x
+  if {![string is integer -strict $index] || ![regexp {^[\w\[\]]+$} $port]
+      || $direction ni {input output} || ![string is double -strict $x]} {
+    utl::error FLW 910 "south pin table row '[join $row { }]' is not order, port, direction and x"
+  }
   if {$index != $expected} {
     utl::error FLW 914 "south pin table is out of order at row $index"
   }
@@ -63,28 +141,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# West edge rows between the macro rows
-proc west_group {placed_var ports y_center pitch layer x} {
-  upvar $placed_var placed
-  set span [expr {([llength $ports] - 1) * $pitch}]
-  set y [expr {$y_center - $span / 2.0}]
-  foreach port $ports {
-    claim placed $port
-    place_pin -pin_name $port -layer $layer -location [list $x $y] \
-      -pin_size {2.00 0.30} -force_to_die_boundary
-    set y [expr {$y + $pitch}]
-  }
-}
-
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-
-# Macro rows by orientation: pins-north rows (MX) below C1 and C2, pins-south rows (R0) above
+# West edge channels between the macro rows: pins-north rows (MX) below C1 and C2, pins-south
+# rows (R0) above
 set core [$block getCoreArea]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
@@ -107,18 +165,51 @@ foreach inst [$block getInsts] {
 if {$c2_high <= $c2_low || $c1_high <= $c1_low} {
   utl::error FLW 917 "macro rows are not placed, so the west pin groups have no place"
 }
+set channel_middle [dict create C1 [expr {($c1_low + $c1_high) / 2.0}] \
+  C2 [expr {($c2_low + $c2_high) / 2.0}]]
 
-set west_layer $::env(ISLAY_WEST_LAYER)
-set west_pitch $::env(ISLAY_WEST_PITCH)
+# West groups, south to north at the edge's pitch around the middle of their channel
+proc west_group {placed_var ports y_center pitch layer x} {
+  upvar $placed_var placed
+  set span [expr {([llength $ports] - 1) * $pitch}]
+  set y [expr {$y_center - $span / 2.0}]
+  foreach port $ports {
+    claim placed $port
+    place_pin -pin_name $port -layer $layer -location [list $x $y] \
+      -pin_size {2.00 0.30} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+}
 
-# APB in the upper part, beside C1
-set apb [concat pclk presetn psel penable pwrite [bus paddr 16] [bus pwdata 32] \
-  [bus prdata 32] pready pslverr]
-west_group placed $apb [expr {($c1_low + $c1_high) / 2.0}] $west_pitch $west_layer $die_x0
-
-# Core clock and reset, then scan and BIST in the lower part, beside C2
-set test [concat clk rst_n test_mode scan_en [bus scan_in 8] [bus scan_out 8] bist_en bist_done bist_fail]
-west_group placed $test [expr {($c2_low + $c2_high) / 2.0}] $west_pitch $west_layer $die_x0
+set west_layer [dict get $edge_layer West]
+set west_pitch [dict get $edge_pitch West]
+set channels_used {}
+foreach row [order_table $order_file "West edge" {Group Channel {Ports, south to north}}] {
+  lassign $row group channel list
+  if {![dict exists $channel_middle $channel]} {
+    utl::error FLW 920 "west group $group is beside channel '$channel', which is neither C1 nor C2"
+  }
+  if {$channel in $channels_used} {
+    utl::error FLW 920 "channel $channel has more than one west group"
+  }
+  lappend channels_used $channel
+  set ports {}
+  foreach item [split $list ","] {
+    set item [string trim $item]
+    if {[regexp {^(\w+)\[(\d+)\.\.(\d+)\]$} $item -> bus first last]} {
+      scan "$first $last" "%d %d" first last
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend ports "$bus\[$bit\]"
+      }
+    } elseif {[regexp {^\w+(\[\d+\])?$} $item]} {
+      lappend ports $item
+    } else {
+      utl::error FLW 910 "west group $group lists '$item', which is not a port or a range"
+    }
+  }
+  west_group placed $ports [dict get $channel_middle $channel] $west_pitch $west_layer $die_x0
+}
 
 # Every signal port has its place
 foreach bterm [$block getBTerms] {
