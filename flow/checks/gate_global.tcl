@@ -1,21 +1,5 @@
-# Gate on the globally placed database that CI stops at: flow/scripts/gate.tcl with three of
-# its commands adapted
-
-# Every pattern of a query must match, not only the query as a whole. A list such as
-# {u_cdc.rsp_rdata_q* u_cdc.rsp_error_q*} with one dead pattern only warns in the timer.
-rename ::read_sdc ::plain_read_sdc
-proc ::read_sdc {args} {
-  utl::teeStringBegin
-  set status [catch {uplevel 1 [list ::plain_read_sdc {*}$args]} message]
-  set log [utl::teeStringEnd]
-  if {$status} {
-    error $message
-  }
-  set missing [regexp -all -inline {STA-\d+\] [a-z]+ '[^']*' not found} $log]
-  if {[llength $missing]} {
-    error "patterns that match nothing: [join $missing {, }]"
-  }
-}
+# Gate on the globally placed database that CI stops at: flow/scripts/gate.tcl with two of its
+# checks adapted
 
 # Standard cells are not on rows and sites until detailed placement, so legality is left to
 # the full flow and every cell is only held to being placed inside the core.

@@ -9,19 +9,17 @@ set block [ord::get_db_block]
 set mode $::env(MODE)
 set failures {}
 
-# A query that matches nothing stops the constraints
-foreach command {get_ports get_pins get_cells get_nets get_clocks} {
-  rename ::$command ::gate_$command
-  proc ::$command {args} [string map [list COMMAND $command] {
-    set found [uplevel 1 [list ::gate_COMMAND {*}$args]]
-    if {[llength $found] == 0} {
-      error "COMMAND $args matches nothing"
-    }
-    return $found
-  }]
-}
-if {[catch {read_sdc flow/constraints/$mode.sdc} message]} {
+# Constraints, with every pattern of a query matched. The timer only warns on a dead
+# pattern, also when it is one of a list such as {u_cdc.rsp_rdata_q* u_cdc.rsp_error_q*}
+# whose other patterns match, so its warnings are read back.
+utl::teeStringBegin
+set status [catch {read_sdc flow/constraints/$mode.sdc} message]
+set sdc_log [utl::teeStringEnd]
+if {$status} {
   lappend failures "constraints: $message"
+}
+foreach {line code warning} [regexp -all -inline {(STA-\d+)\] ([^\n]*not found)} $sdc_log] {
+  lappend failures "constraints: $warning ($code)"
 }
 
 # Unconstrained endpoints, inputs without a delay, unclocked registers, loops
