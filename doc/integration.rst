@@ -41,8 +41,13 @@ Outline
      -
 
 The outline was fixed at RTL freeze. The LEF abstract obstructs Metal1 to TopMetal1 over
-the whole height from x = 0 to 3,418.08 um (the core's east edge), so the chip routes over
-the block on TopMetal2 only.
+the whole die up to all four edges, so the chip routes over the block on TopMetal2 only. On
+each layer the obstruction is cut back only around that layer's own pins, by the pin shape
+plus the spacing to wide metal (0.24 um on Metal3 and Metal4, 1.64 um on TopMetal1). The
+signal pins are therefore reached from outside the block on Metal4 at the south edge and on
+Metal3 at the west edge, and the supply taps from TopMetal2 above. Note that the abstract now
+in views/ is still the one written from route_run3, whose obstructions stop at the core's east
+edge (x = 3,418.08 um) and cover the pins, until the views are built again.
 
 Supply taps
 -----------
