@@ -72,7 +72,7 @@ sign-off 49 min.
 Closed: the specification (doc/specification.rst), the interface description
 (doc/interface.rst), the design review table (doc/design_review.rst), the bit-exact
 reference model and its vectors, the RTL of every unit, the self-checking testbench with
-eleven runs, constraints by mode with a written reason for every exception, synthesis
+twelve runs, constraints by mode with a written reason for every exception, synthesis
 with clock gating, eight balanced scan chains, the floorplan at 52% utilization, pins and
 power grid, placement, the clock tree with an early SRAM clock, routing, a timing ECO on
 the routed database, the GDS, the hand-off views (views/, rebuilt and compared by
