@@ -181,15 +181,16 @@ estimate_parasitics -placement
 
 # Long clock wires
 # The tree builder places some branch buffers on the far side of a macro row from their
-# loads. In a trial tree of this floorplan a level-5 buffer in C1 drove five leaf buffers in
-# C2 over 700 um of wire, with 1.03 ns of slew at slow (limit 1 ns). A clock net whose
-# farthest load lies more than 400 um from its driver gets a buffer halfway to the far loads,
-# which takes over every load more than half that distance away. The new nets are looked at
-# again in the next pass.
-set reach [ord::microns_to_dbu 400.0]
+# loads, and joins a clock gate to the middle of its tree with a plain wire. In a trial tree
+# of this floorplan a level-5 buffer in C1 drove five leaf buffers in C2 over 1,400 um of
+# wire, with 1.03 ns of slew at slow (limit 1 ns), and a gate (sg13g2_slgcp_1 or lgcp_1)
+# reached 0.51 ns at 390 um. A clock net whose farthest load lies more than 600 um from a
+# buf_16, or 250 um from any weaker driver, gets a buf_16 halfway to that load, which takes
+# over the loads within 200 um of it. The new nets are looked at again in the next pass.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set cluster [ord::microns_to_dbu 200.0]
 set relays 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
   set before $relays
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -198,6 +199,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       if {[$pin getIoType] eq "OUTPUT"} { set driver $pin }
     }
     if {$driver eq ""} continue
+    set reach [ord::microns_to_dbu [expr {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16" ? 600.0 : 250.0}]]
     lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
     set loads {}
     set farthest 0
@@ -205,16 +207,20 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       if {[$pin getIoType] ne "INPUT"} continue
       lassign [lrange [$pin getAvgXY] 1 2] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set farthest [expr {max($farthest, $distance)}]
-      lappend loads [list $distance $pin $x $y]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_x $x
+        set far_y $y
+      }
+      lappend loads [list $pin $x $y]
     }
     if {$farthest <= $reach} continue
     set far {}
     set x 0
     set y 0
     foreach entry $loads {
-      lassign $entry distance pin pin_x pin_y
-      if {$distance <= $farthest / 2} continue
+      lassign $entry pin pin_x pin_y
+      if {abs($pin_x - $far_x) + abs($pin_y - $far_y) > $cluster} continue
       lappend far $pin
       incr x $pin_x
       incr y $pin_y
@@ -231,7 +237,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     $relay setLocation [expr {($driver_x + $x / [llength $far]) / 2}] [expr {($driver_y + $y / [llength $far]) / 2}]
     $relay setPlacementStatus PLACED
-    utl::info FLW 978 [format "%s: %d loads up to %.0f um away behind clk_relay_%d" [$net getName] [llength $far] \
+    utl::info FLW 978 [format "%s: %d loads %.0f um away behind clk_relay_%d" [$net getName] [llength $far] \
       [ord::dbu_to_microns $farthest] $relays]
   }
   if {$relays == $before} break
