@@ -66,6 +66,15 @@ add_pdn_stripe -grid core -layer Metal5 -width $band_width -starts_with POWER -s
   -pitch $band_pitch -offset $band_offset -number_of_straps $band_count
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
   -pitch $tm1_pitch -offset $tm1_offset -starts_with POWER -extend_to_boundary
+
+# Fourteen more pairs midway between the tap pairs halve the followpin run to a stack, from
+# 114 um to 57 um. On the last routed layout, sign-off's current-density check read 69.0% of
+# the DC limit at 1.25 times the workload's power (limit 70%) on a VSS followpin at
+# (2650, 631) um, where the read registers under R3 drain into one strap's stack.
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
+  -pitch $tm1_pitch -offset [expr {$tm1_offset + $tm1_pitch / 2.0}] -starts_with POWER \
+  -number_of_straps 14
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
