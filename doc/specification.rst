@@ -671,19 +671,36 @@ Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 The tree builder makes one tree for the registers, with a fanout of at most 8 (the kit's
-Liberty limit) at every level, and the separate trees below the clock gates. Three steps
-follow it, in flow/scripts/cts_post.tcl, before the hold and setup repair:
+Liberty limit) at every level, and a separate tree below each clock gate. It builds a
+gated tree from the middle of its registers and joins the gate to it with a plain wire, so
+a gate whose registers lie in more than one channel needs help first. ``u_mbist``'s gate
+clocks the BIST broadcast registers of every macro row, in C1, C2 and beside IBUF, and in
+route_run6 its wire ran 740 um with 2.25 ns of slew. Before the tree is built,
+flow/scripts/cts_pre.tcl splits the loads of such a gate into groups by height (a gap of
+more than 100 um starts a group) and gives the gate one buffer beside it and one buffer in
+the middle of each group. The builder then builds and balances a tree per group.
+
+Four steps follow the builder, in flow/scripts/cts_post.tcl, before the hold and setup
+repair:
 
 #. A register that the builder hung on a branch net (a net that also drives tree
    buffers) moves to the nearest leaf net with room. On a branch net it sees the whole
    wire between two buffer levels, which gave 250 ps of clock slew at typical in the
-   first routed run (limit 150 ps).
+   first routed run (limit 150 ps). A clock net with more than 8 loads is split along its
+   longer side, each part with its own copy of the driving buffer.
+#. A clock wire longer than 600 um from a buf_16, or 250 um from a clock gate or any
+   weaker driver, gets a buf_16 halfway to its farthest load, which takes over the loads
+   within 200 um of that load. The builder put some branch buffers on the far side of a
+   macro row from their loads (1,400 um and 1.03 ns of slew at slow in a trial tree), and
+   a gate reached 0.51 ns at 390 um. The new buffers are legalized before any latency is
+   measured.
 #. Each SRAM clock pin is hung on the tree net whose latency is nearest the register
    mean minus 0.9 ns at the slow corner, as above.
-#. The leaf buffer of any stream port register more than 0.2 ns from the register mean
-   is hung on the tree net that brings it nearest the mean. The budgets of the stream
-   ports count from the mean clock arrival, and sign-off allows a port register 0.5 ns
-   from it. The far south-west leaves came out 0.78 ns late in the first routed run.
+#. The leaf buffer of any port register more than 0.2 ns from the register mean is hung
+   on the tree net that brings it nearest the mean, or, behind a clock gate, the gate's
+   clock pin. The budgets of the stream ports count from the mean clock arrival, and
+   sign-off allows a port register 0.5 ns from it. The far south-west leaves came out
+   0.78 ns late in the first routed run.
 
 Timing closure
 ~~~~~~~~~~~~~~
@@ -692,10 +709,23 @@ Sign-off extracts the layout once with the kit's nominal rules and times the slo
 with 1.12 times that capacitance and the fast corner with 0.88 times it, with 5% derates.
 The flow repairs against the same corners: flow/scripts/corner_rc.tcl applies the
 platform's wire estimates again per corner with that scale before every repair, and slew
-and capacitance are repaired with 20% to spare. The last step, flow/scripts/eco_timing.tcl,
-extracts the routed block, reads the extraction per corner with the same scale and
-repairs what is left of slew, setup and hold on the routed database, then routes the
-changed nets again incrementally.
+and capacitance are repaired with 20% to spare at placement.
+
+Antenna diodes load the nets that they protect, and in route_run6 the last antenna repair
+left 15 pins over the slew limit. The antenna repair at global route follows the slew
+repair, and no repair can follow it in the same step (repair_design stops with EST-0104),
+so from global route on slew is repaired with 30% to spare. The diodes raised the slew of
+their nets by up to 20% on a trial route of this placement, and
+flow/scripts/route_antennas.tcl reports each diode net's slew before and after its diodes
+in every run.
+
+The last step, flow/scripts/eco_timing.tcl, extracts the routed block, reads the
+extraction per corner with the same scale and repairs what is left of slew, setup and hold
+on the routed database, then routes the changed nets again incrementally. Nets that the
+repair changes are timed on their global routes. Its own antenna repair can add diodes
+after its slew repair, so each round ends with a verdict on a fresh extraction of its
+result. Rounds stop at the first clean verdict, and the stage fails if a pin is still over
+its slew, capacitance or fanout limit after the third round.
 
 Modes
 -----

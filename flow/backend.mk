@@ -20,8 +20,12 @@ export SETUP_SLACK_MARGIN = 0.15
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(ISLAY_FLOW_DIR)/scripts/corner_rc.tcl
 # The stock antenna repair runs without a ratio margin, so it is replaced by the hook.
+# Its diodes raised the slew of their nets by up to 20% on a trial route of this placement,
+# and no repair can follow them at this stage, so slew is repaired with 30% to spare from
+# here on, the ECO included.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(ISLAY_FLOW_DIR)/scripts/route_antennas.tcl
+export SLEW_MARGIN = 30
 
 # Detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

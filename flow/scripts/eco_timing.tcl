@@ -67,42 +67,33 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Gated clocks with far loads
-# A clock gate (sg13g2_slgcp_1) is a weak driver, and repair_design leaves clock nets alone.
-# In route_run6 the tree builder left u_mbist's gate driving a delay buffer 740 um away,
-# across R2 and R3, with 2.25 ns of slew at slow. Loads of a gate's output more than 300 um
-# from the gate are given a buf_16 beside it.
-set reach [ord::microns_to_dbu 300.0]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set count 0
+# Clock gates with far loads
+# A clock gate (sg13g2_slgcp_1) is a weak driver, and no repair below touches clock nets.
+# The clock-tree step gives a gate whose loads lie far apart a buffer per group of loads, and
+# a buffer on any wire from a gate over 250 um (flow/scripts/cts_pre.tcl, cts_post.tcl). A
+# gate load more than 400 um away, which leaves room for legalization, stops the stage.
+set reach [ord::microns_to_dbu 400.0]
+set far 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
+  set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
-  lassign [lrange [$output getAvgXY] 1 2] gate_x gate_y
-  set far {}
+  lassign [lrange [[$inst findITerm GCLK] getAvgXY] 1 2] gate_x gate_y
   foreach load [$net getITerms] {
     if {[$load getIoType] ne "INPUT"} continue
     lassign [lrange [$load getAvgXY] 1 2] x y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} { lappend far $load }
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      puts "far load of [$inst getName]/GCLK: [[$load getInst] getName]/[[$load getMTerm] getName]"
+      incr far
+    }
   }
-  if {![llength $far]} continue
-  incr count
-  set buffer [odb::dbInst_create $block $buffer_master "gate_far_buffer_$count"]
-  set far_net [odb::dbNet_create $block "gate_far_net_$count"]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  foreach load $far {
-    $load disconnect
-    $load connect $far_net
-  }
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 962 "[llength $far] far loads of [$inst getName]/GCLK moved behind gate_far_buffer_$count"
+}
+if {$far} {
+  utl::error FLW 962 "$far loads lie more than 400 um from their clock gate"
 }
 
+# Nets that the repair changes are judged on their global routes, not on wire-load models
+est::set_parasitics_src detailed_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -180,3 +171,32 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco_out.spef
 ::islay_read_corners $::env(RESULTS_DIR)/6_eco_out.spef
 ::islay_timing_summary "after the ECO"
+
+# Verdict of the round on the extracted layout
+# The antenna repair above adds diodes after the slew repair, so the round is judged here.
+# The Makefile runs another round while this line says MISSES, and stops after the last
+# round if a pin is still over its slew, capacitance or fanout limit.
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+# sta::max_fanout_violation_count crashes in this build, so loads are counted on the nets
+set fanouts 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set loads 0
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} { incr loads }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "INPUT"} { incr loads }
+  }
+  if {$loads > 8} { incr fanouts }
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set diodes [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+source $::env(ISLAY_FLOW_DIR)/scripts/slew_report.tcl
+::islay_slew_report "after the ECO" [::islay_pin_slews]
+set verdict [expr {$slews + $caps + $fanouts == 0 && $setup >= 0.0 && $hold >= 0.0 ? "CLEAN" : "MISSES"}]
+set electrical [expr {$slews + $caps + $fanouts == 0 ? "clean" : "over"}]
+puts [format "ECO %s: %d slew, %d capacitance, %d fanout misses (electrical %s), setup %.3f ns, hold %.3f ns, %d diodes" \
+  $verdict $slews $caps $fanouts $electrical $setup $hold $diodes]
