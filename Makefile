@@ -42,12 +42,14 @@ handoff-reports:
 	cp $(OWN_BUILD)/current/report.txt $(HANDOFF_REPORTS)/current_density.txt
 
 # Every level from a clean checkout to GDS, then the sign-off and the own scripts
+# The views land in views/ and the sign-off figures in runs/signoff.csv, to be committed
+# together as the record of the run.
 .PHONY: signoff
 signoff:
 	$(MAKE) -f flow/Makefile.flow flow-place
 	$(MAKE) flow-final flow-views
 	$(MAKE) $(FINAL_ODB)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	  $(MAKE) own-checks OWN_FINAL_ODB=$(FINAL_ODB) OWN_LAYOUT=$(FINAL_ODB) \
 	    OWN_IR_DIR=build/signoff/islay_wfc/ir || status=1; \
 	  $(MAKE) handoff-reports || status=1; \
