@@ -95,7 +95,7 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - the floorplan check (at least 46 Via4 cuts per macro and rail, 30 TopVia1 cuts
        under each tap), sign-off's IR check and signoff/scripts/current_density.py on
        route_run3 (signoff_run3: 0.69% VDD, 53.6% of the DC limit). The 275 um of
-       TopMetal1 per rail is set by flow/scripts/pdn.tcl (15 straps of 24 um, 360 um) and is not
+       TopMetal1 per rail is set by flow/scripts/pdn.tcl (29 straps of 24 um, 696 um) and is not
        checked on its own.
    * - 12
      - The one-lane plan overlapped the first stage with the input, which a

@@ -340,9 +340,9 @@ What was not checked
 * The kit's extra DRC rules. Sign-off ran the main rules only (clean on signoff_run3), as
   a release does for a design of over 10,000 cells. On route_run1 two parts of the extra
   rules were still running after 6 hours.
-* Density. Sign-off did not check it. The TopMetal1 straps alone cover about 21% (two
-  24 um straps every 228.55 um), against the kit's minimum of 25%, and whether fill makes
-  up the rest is not known.
+* Density. Sign-off did not check it. The TopMetal1 straps alone cover about 40% (four
+  24 um straps every 228.55 um), and whether fill is needed on the other layers is not
+  known.
 * The inside of the SRAMs, which DRC and LVS take as the kit's black boxes.
 * Scan capture. No mode times the block with ``test_mode`` high and ``scan_en`` low, and no
   test patterns beyond the shift check were made.

@@ -875,6 +875,14 @@ grid is built (flow/scripts/pdn_clearance.tcl tests TopVia1 cut spacing and Meta
 spacing), so the router sees the final grid, and the row stays joined to the grid at
 every other strap.
 
+The TopMetal1 straps come in 29 pairs of 24 um: 15 pairs at a pitch of one fifteenth of
+the die width, one of them under each tap pair, and 14 pairs midway between them that
+stop at the core edge. The midway pairs halve the run of each followpin to a via stack,
+from 114 um to 57 um. In route_run6, with the 15 pairs alone, sign-off read 69.0% of the
+DC limit on a VSS followpin under the R3 read registers. With the same placement and a
+vectorless power estimate, the midway pairs took the worst followpin there from 49.9% to
+31.4% of the limit, and global routing lost 0.75% of its resources.
+
 Peak workload
 ~~~~~~~~~~~~~
 
