@@ -92,32 +92,36 @@ proc ::islay_register_clock_pins {net} {
 # Registers off branch nets
 # A register on a net that also drives tree buffers sees that net's long wire, and three
 # such clock pins had 250 ps of slew at typical in route_run1 (limit 150 ps). Each moves to
-# the nearest leaf net below the fanout limit of 8.
-set moved 0
-foreach entry $tree {
-  lassign $entry net driver x y
-  if {[::islay_is_leaf $net]} continue
-  foreach clock_pin [::islay_register_clock_pins $net] {
-    lassign [lrange [$clock_pin getAvgXY] 1 2] pin_x pin_y
-    set best ""
-    set best_distance 1e12
-    foreach other $tree {
-      lassign $other leaf leaf_driver leaf_x leaf_y
-      if {![::islay_is_leaf $leaf] || [$leaf getITermCount] - 1 >= 8} continue
-      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $leaf
+# the nearest leaf net below the fanout limit of 8. The step runs again after the long-wire
+# buffers below, which turn some leaf nets into branch nets.
+proc ::islay_off_branches {tree} {
+  set moved 0
+  foreach entry $tree {
+    lassign $entry net driver x y
+    if {[::islay_is_leaf $net]} continue
+    foreach clock_pin [::islay_register_clock_pins $net] {
+      lassign [lrange [$clock_pin getAvgXY] 1 2] pin_x pin_y
+      set best ""
+      set best_distance 1e12
+      foreach other $tree {
+        lassign $other leaf leaf_driver leaf_x leaf_y
+        if {![::islay_is_leaf $leaf] || [$leaf getITermCount] - 1 >= 8} continue
+        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $leaf
+        }
       }
+      if {$best eq ""} { utl::error FLW 971 "no leaf net below the fanout limit for [[$clock_pin getInst] getName]" }
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
     }
-    if {$best eq ""} { utl::error FLW 971 "no leaf net below the fanout limit for [[$clock_pin getInst] getName]" }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr moved
   }
+  utl::info FLW 972 "$moved register clock pins moved from branch nets to leaf nets"
+  estimate_parasitics -placement
 }
-utl::info FLW 972 "$moved register clock pins moved from branch nets to leaf nets"
-estimate_parasitics -placement
+::islay_off_branches $tree
 
 # Clock nets over the fanout limit
 # The tree builder builds small gated trees without sink clustering, and in route_run6 two
@@ -249,6 +253,7 @@ utl::info FLW 979 "$relays clock buffers halfway along long clock wires"
 detailed_placement
 estimate_parasitics -placement
 set tree [::islay_tree_of clk]
+::islay_off_branches $tree
 
 # Register latency of the tree
 lassign [::clock_arrival::measure clk] name pins register_mean
@@ -342,7 +347,8 @@ proc ::islay_port_registers {clock} {
 # sign-off allows 0.5 ns between a port register and the mean clock arrival. A register on
 # a leaf of the tree has its leaf buffer hung on the tree net that brings it nearest the
 # mean. A register behind a clock gate has the gate's clock pin hung instead, since a
-# buffer below the gate must stay below it. Both passes correct by the offset still seen.
+# buffer below the gate must stay below it. Each of up to four passes corrects by the offset
+# still seen, and the passes stop when no group is 0.15 ns or more from the mean.
 # Each clock is balanced on its own tree.
 
 proc ::islay_driver {net} {
@@ -372,7 +378,7 @@ foreach clock {clk pclk} {
   ::islay_measure_tree $clock
   set port_registers [::islay_port_registers $clock]
   utl::info FLW 975 "[dict size $port_registers] port registers on $clock"
-  foreach pass {1 2} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
     lassign [::clock_arrival::measure $clock] name pins means
     set mean [expr {[dict get $means slow] * 1e9}]
     set offsets {}
@@ -392,7 +398,7 @@ foreach clock {clk pclk} {
     set hung 0
     dict for {key values} $offsets {
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      if {abs($offset) < 0.2} continue
+      if {abs($offset) < 0.15} continue
       lassign $key inst_name pin_name own_net
       set input [[$block findInst $inst_name] findITerm $pin_name]
       set skip {}
@@ -402,6 +408,7 @@ foreach clock {clk pclk} {
       incr hung
     }
     utl::info FLW 973 "$clock pass $pass: $hung leaf buffers and clock gates hung nearer the mean for the port registers"
+    if {$hung == 0} break
     estimate_parasitics -placement
     ::islay_measure_tree $clock
   }
