@@ -92,8 +92,10 @@ if {$far} {
   utl::error FLW 962 "$far loads lie more than 400 um from their clock gate"
 }
 
-# Nets that the repair changes are judged on their global routes, not on wire-load models
-est::set_parasitics_src detailed_routing
+# Nets that the repair changes get Steiner estimates, not wire-load models (EST-0027).
+# Their global routes cannot serve: the detailed router's antenna diodes are not in them,
+# and repair_design stopped with RSZ-0074 on such a net on a trial route of this design.
+est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
