@@ -96,7 +96,92 @@ if {$far} {
 # Their global routes cannot serve: the detailed router's antenna diodes are not in them,
 # and repair_design stopped with RSZ-0074 on such a net on a trial route of this design.
 est::set_parasitics_src placement
+# Signal nets over the fanout limit
+# The antenna diodes count as loads, and on a trial route of this design the antenna repair
+# left a buf_2 driving 4 gates and 8 diodes; repair_design reported it and left it. Such a
+# net is split along its longer side into parts of at most 8 loads, each behind a buf_4 in
+# its middle, so that each diode stays with the gates beside it.
+set part_master [[ord::get_db] findMaster sg13g2_buf_4]
+set parts_added 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set driver $pin
+    } else {
+      lappend loads [list {*}[lrange [$pin getAvgXY] 1 2] $pin]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set parts [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    incr parts_added
+    set buffer [odb::dbInst_create $block $part_master "eco_fanout_$parts_added"]
+    set part_net [odb::dbNet_create $block "eco_fanout_net_$parts_added"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part_net
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member member_x member_y pin
+      incr x $member_x
+      incr y $member_y
+      $pin disconnect
+      $pin connect $part_net
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 966 "[$net getName]: [llength $loads] loads split into $parts parts"
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Slew misses that repair_design leaves
+# On a trial route it left single long wires (733 um from a buf_8 to one gate, 1.17 ns at
+# slow), which it had already buffered once at placement. Each pin still over the limit gets
+# a buf_8 halfway from its driver, which takes over the loads beyond that point.
+set relay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set relays 0
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {[get_property $pin direction] ne "input" || $slew <= 1.0} continue
+  set load [sta::sta_to_db_pin $pin]
+  if {$load eq "NULL"} continue
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  lassign [lrange [$load getAvgXY] 1 2] load_x load_y
+  set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
+  incr relays
+  set relay [odb::dbInst_create $block $relay_master "eco_relay_$relays"]
+  set relay_net [odb::dbNet_create $block "eco_relay_net_$relays"]
+  [$relay findITerm A] connect $net
+  [$relay findITerm X] connect $relay_net
+  foreach other [$net getITerms] {
+    if {[$other getIoType] ne "INPUT" || $other eq [$relay findITerm A]} continue
+    lassign [lrange [$other getAvgXY] 1 2] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $half} continue
+    $other disconnect
+    $other connect $relay_net
+  }
+  $relay setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  $relay setPlacementStatus PLACED
+  utl::info FLW 967 "[get_full_name $pin]: [format %.3f $slew] ns, eco_relay_$relays halfway from its driver"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
