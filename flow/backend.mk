@@ -24,10 +24,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(ISLAY_FLOW_DIR)/scripts/corner_rc.tcl
 # and no repair can follow them at this stage, so slew is repaired with 30% to spare from
 # here on, the ECO included.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# The incremental route after the repairs may end with a little overflow against the
-# capacities that fastroute.tcl reduces; the detailed router resolves it, and its
-# violation count is what is judged.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repairs after the route run in the hook, whose incremental routes may end with a
+# little overflow (flow/scripts/route_antennas.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ISLAY_FLOW_DIR)/scripts/route_antennas.tcl
 export SLEW_MARGIN = 30
 

@@ -96,6 +96,16 @@ if {$far} {
 # Their global routes cannot serve: the detailed router's antenna diodes are not in them,
 # and repair_design stopped with RSZ-0074 on such a net on a trial route of this design.
 est::set_parasitics_src placement
+# Name of a new cell or net that no earlier round has used
+proc ::islay_free_name {prefix} {
+  set block [ord::get_db_block]
+  set index 1
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
 # Signal nets over the fanout limit
 # The antenna diodes count as loads, and on a trial route of this design the antenna repair
 # left a buf_2 driving 4 gates and 8 diodes; repair_design reported it and left it. Such a
@@ -124,8 +134,9 @@ foreach net [$block getNets] {
   for {set part 0} {$part < $parts} {incr part} {
     set members [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     incr parts_added
-    set buffer [odb::dbInst_create $block $part_master "eco_fanout_$parts_added"]
-    set part_net [odb::dbNet_create $block "eco_fanout_net_$parts_added"]
+    set name [::islay_free_name eco_fanout]
+    set buffer [odb::dbInst_create $block $part_master $name]
+    set part_net [odb::dbNet_create $block [string map {eco_fanout_ eco_fanout_net_} $name]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $part_net
     set x 0
@@ -167,8 +178,9 @@ foreach pin [get_pins -hierarchical *] {
   lassign [lrange [$load getAvgXY] 1 2] load_x load_y
   set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
   incr relays
-  set relay [odb::dbInst_create $block $relay_master "eco_relay_$relays"]
-  set relay_net [odb::dbNet_create $block "eco_relay_net_$relays"]
+  set name [::islay_free_name eco_relay]
+  set relay [odb::dbInst_create $block $relay_master $name]
+  set relay_net [odb::dbNet_create $block [string map {eco_relay_ eco_relay_net_} $name]]
   [$relay findITerm A] connect $net
   [$relay findITerm X] connect $relay_net
   foreach other [$net getITerms] {
@@ -180,7 +192,7 @@ foreach pin [get_pins -hierarchical *] {
   }
   $relay setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
   $relay setPlacementStatus PLACED
-  utl::info FLW 967 "[get_full_name $pin]: [format %.3f $slew] ns, eco_relay_$relays halfway from its driver"
+  utl::info FLW 967 "[get_full_name $pin]: [format %.3f $slew] ns, $name halfway from its driver"
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -233,14 +245,14 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 960 "$changed nets changed by the repair and $extended nets with extended ends are routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the new wires, two rounds at most
 foreach round {1 2} {
   if {![check_antennas]} break
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
