@@ -154,17 +154,17 @@ foreach net [$block getNets] {
   utl::info FLW 966 "[$net getName]: [llength $loads] loads split into $parts parts"
 }
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# Slew misses that repair_design leaves
-# On a trial route it left single long wires (733 um from a buf_8 to one gate, 1.17 ns at
-# slow), which it had already buffered once at placement. Each pin still over the limit gets
-# a buf_8 halfway from its driver, which takes over the loads beyond that point.
+# Long wires over the slew limit
+# repair_design leaves some single long wires: on a trial route a buf_8 drove two gates over
+# 755 um of vertical wire (1.04 ns at slow, extracted), and three rounds left it, since the
+# repair judges a net that it has touched on a straight Steiner estimate. Each pin within 10%
+# of the limit on the extraction gets a buf_8 halfway from its driver first, which takes over
+# the loads beyond that point.
 set relay_master [[ord::get_db] findMaster sg13g2_buf_8]
 set relays 0
 foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
-  if {[get_property $pin direction] ne "input" || $slew <= 1.0} continue
+  if {[get_property $pin direction] ne "input" || $slew <= 0.9} continue
   set load [sta::sta_to_db_pin $pin]
   if {$load eq "NULL"} continue
   set net [$load getNet]
@@ -194,6 +194,8 @@ foreach pin [get_pins -hierarchical *] {
   $relay setPlacementStatus PLACED
   utl::info FLW 967 "[get_full_name $pin]: [format %.3f $slew] ns, $name halfway from its driver"
 }
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
