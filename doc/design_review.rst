@@ -39,9 +39,13 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        and leaves about -0.25 ns of hold on all 1,408 data and mask pins.
      - serious
      - SRAM clock about 0.9 ns early at the slow corner.
-     - clock-tree runs route_run1 and route_run3 (runs/route_run3.rst: SRAM clock 0.82 to
-       0.92 ns early at slow, 0.30 to 0.48 ns at fast, no SRAM input below 0 hold after
-       repair), and sign-off's hold at both corners on route_run3
+     - the clock-tree step of the release run, release_1_0 (SRAM clock
+       0.85 to
+       0.93 ns early at slow,
+       0.36 to
+       0.45 ns at fast,
+       no SRAM inputs below 0 hold
+       after repair), and sign-off's hold at both corners on the same run
    * - 4
      - A beat offered as ``A_BIST_EN`` fell was accepted and never written, and March
        C- left its patterns in GN and ST, so the first frame after BIST gave large
@@ -94,9 +98,10 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        TopMetal1 per rail.
      - the floorplan check (at least 46 Via4 cuts per macro and rail, 30 TopVia1 cuts
        under each tap), sign-off's IR check and signoff/scripts/current_density.py on
-       route_run3 (signoff_run3: 0.69% VDD, 53.6% of the DC limit). The 275 um of
-       TopMetal1 per rail is set by flow/scripts/pdn.tcl (29 straps of 24 um, 696 um) and is not
-       checked on its own.
+       the release run (0.37% VDD,
+       44.1% of the DC limit). The
+       275 um of TopMetal1 per rail is set by flow/scripts/pdn.tcl (29 straps of 24 um,
+       696 um) and is not checked on its own.
    * - 12
      - The one-lane plan overlapped the first stage with the input, which a
        single-port IBUF cannot serve.

@@ -7,10 +7,11 @@ grid at the north edge. These notes give the chip team what it needs to place, c
 time and test the block. The port behaviour is in the interface description, and the
 floorplan and power-grid derivations are in the specification.
 
-Every figure below names the run that gave it. The views come from the routed database of
-run route_run3 after its timing ECO and grid step, and sign-off run signoff_run3 was made on
-that database. The block is not signed off. Four sign-off checks are still open (see
-Status at the end).
+Unless another run is named, every measured figure below comes from the release run,
+release_1_0, which rebuilt the block with one ``make signoff`` from a clean checkout of
+commit ``f85d1ec`` (see the record of release_1_0 in runs/). The views come from the
+final database of that run, and sign-off was run on the same database. Whether the block
+is signed off, and which checks are open, is given under Status at the end.
 
 Outline
 -------
@@ -20,34 +21,27 @@ Outline
 
    * - Item
      - Value
-     - Run
    * - Die
      - 3,428.25 um x 2,128.14 um (7.30 mm2, 1.61:1, long side south)
-     - route_run3
    * - Core
      - 3,408.00 um x 2,105.46 um, 557 rows of 3.78 um, from (10.08, 11.34)
-     - route_run3
    * - Utilization
-     - 52.38% (cells 11.92%, macros 40.46% of the core)
-     - route_run3
+     - 52.61% of the core, of which the macros take
+       40.46%
    * - Signal layers
      - Metal1 to Metal5
-     -
    * - Block grid
      - Metal1 followpins, Metal5 and TopMetal1
-     -
    * - Free for the chip
      - TopMetal2 over the whole block
-     -
 
 The outline was fixed at RTL freeze. The LEF abstract obstructs Metal1 to TopMetal1 over
 the whole die up to all four edges, so the chip routes over the block on TopMetal2 only. On
 each layer the obstruction is cut back only around that layer's own pins, by the pin shape
 plus the spacing to wide metal (0.24 um on Metal3 and Metal4, 1.64 um on TopMetal1). The
 signal pins are therefore reached from outside the block on Metal4 at the south edge and on
-Metal3 at the west edge, and the supply taps from TopMetal2 above. Note that the abstract now
-in views/ is still the one written from route_run3, whose obstructions stop at the core's east
-edge (x = 3,418.08 um) and cover the pins, until the views are built again.
+Metal3 at the west edge, and the supply taps from TopMetal2 above. The abstract in views/ is
+the one that the release run wrote.
 
 Supply taps
 -----------
@@ -89,19 +83,19 @@ grid down to the taps adds to it and must fit in the chip's own budget.
 
    * - Figure
      - Value
-     - Run
    * - Power over the workload's busy span (typical corner)
-     - 43.3 mW, so about 36 mA per rail at 1.2 V
-     - signoff_run3
+     - 45.5 mW, so about
+       38 mA per rail at 1.2 V
    * - Worst static drop, VDD
-     - 8.27 mV (0.69%)
-     - signoff_run3
+     - 4.39 mV
+       (0.37%)
    * - Worst static drop, VSS
-     - 7.12 mV (0.59%)
-     - signoff_run3
+     - 4.45 mV
+       (0.37%)
    * - Worst current density at 1.25 times that power
-     - 53.6% of the LEF's DC limit, on a Metal1 followpin (limit 70%)
-     - signoff_run3, signoff/scripts/current_density.py
+       (signoff/scripts/current_density.py)
+     - 44.1% of the LEF's DC limit, on
+       a VSS Metal1 followpin at (1,071, 624) um (limit 70%)
 
 The load is heaviest in the middle of the block, so the centre taps carry more than a
 fifth of the current. The plan's 30 TopVia1 cuts per tap cover up to 28% of it through one
@@ -129,14 +123,13 @@ pin's side, layer and position with the pin order document. The chip team should
 the table against the neighbour's pins before it places the block.
 
 The other pins are on the west edge on Metal3 (2.00 um deep and 0.30 um high, 4.2 um
-pitch), in the order given by the pin order document. The pin script places each west
-group by the document's rule (at its pitch, centred on its channel, each pin on the nearest
-track), and the same floorplan check holds every west pin to the document. In the LEF of
-route_run3,
-``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-``bist_en``, ``bist_done`` and ``bist_fail`` lie from y = 452.76 um (``clk``) to
-545.16 um (``bist_fail``), and ``pclk``, ``presetn`` and the APB pins from
-y = 1,380.54 um (``pclk``) to 1,741.74 um (``pslverr``), beside the register file.
+pitch), in the order given by the pin order document. The pin script reads the document's
+west groups and layer table too, and places each group by the document's rule (at its
+pitch, centred on its channel, each pin on the nearest track). The same floorplan check
+holds every west pin to the document. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_en``, ``bist_done`` and ``bist_fail`` lie
+beside C2, and ``pclk``, ``presetn`` and the APB pins beside C1 next to the register file.
+The LEF abstract in views/ gives the position of each pin.
 
 Clocks and port budgets
 -----------------------
@@ -168,7 +161,8 @@ load. The budgets below are input and output delays (maximum, with 0 ns minimum)
 mode, with the exceptions listed. They count from the clock edge at the register nearest
 the block's mean clock arrival, not from the clock pin, so they hold when the chip delivers
 the neighbour's clock at the same time as the mean arrival inside the block. After
-extraction that mean was 3.62 ns after the ``clk`` pin at the slow corner (route_run3).
+extraction that mean was 4.61 ns after the
+``clk`` pin at the slow corner.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -211,25 +205,43 @@ extraction that mean was 3.62 ns after the ``clk`` pin at the slow corner (route
      - 9.708 ns
      - asynchronous, bounded by a maximum delay from the pin, no hold check
 
-The SDC view of each mode holds exactly these constraints. Sign-off found them met in every
-mode at every corner on route_run3, with the worst slack listed below.
+The SDC view of each mode holds exactly these constraints. Sign-off times them in every
+mode at both corners, and the table gives the worst slack of the release run.
 
-.. list-table:: Slack (signoff_run3)
+.. list-table:: Worst slack at sign-off
    :header-rows: 1
 
-   * - Mode
-     - Setup, slow / fast (ns)
-     - Hold, slow / fast (ns)
-   * - ``func``, ``mbist``
-     - +0.006 / +3.713
-     - +0.058 / +0.040
-   * - ``shift``
-     - +2.855 / +7.171
-     - +0.058 / +0.040
+   * - Check
+     - Slow (ns)
+     - Fast (ns)
+   * - Setup, ``func`` and ``mbist``
+     - +0.050
+     - +3.538
+   * - Setup, ``shift``
+     - +3.697
+     - +7.453
+   * - Hold, every mode
+     - +0.132
+     - +0.052
 
-The Liberty models carry the block's clock insertion delay as clock tree path arcs. On
-``clk`` it spans 2.39 ns to 4.33 ns at slow and 1.14 ns to 1.94 ns at fast, and on ``pclk``
-0.89 ns to 1.06 ns at slow and 0.39 ns to 0.47 ns at fast (views of route_run3).
+The Liberty models carry the block's clock insertion delay as clock tree path arcs.
+
+.. list-table:: Clock insertion delay in the Liberty models
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 4.15 to
+       5.39
+     - 1.85 to
+       2.64
+   * - ``pclk``
+     - 1.50 to
+       1.71
+     - 0.66 to
+       0.75
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
@@ -237,10 +249,13 @@ Early SRAM clock
 The eleven SRAMs take their clock from an earlier point of the ``clk`` tree than the
 registers, about 0.9 ns earlier at the slow corner. The macros need about 1.06 ns of hold
 on their data and mask inputs at slow and 0.42 ns at fast, and the early clock covers that
-without hold buffers on the 1,408 data and mask pins. After the tree of route_run3 the SRAM
-clock was 0.82 ns to 0.92 ns early at slow and 0.30 ns to 0.48 ns at fast (placement
-estimates), and no SRAM input was left with negative hold after repair. The early branch
-is inside the block and needs nothing from the chip.
+without hold buffers on the 1,408 data and mask pins. After the tree of the release run the
+SRAM clock was 0.85 ns to
+0.93 ns early at slow and
+0.36 ns to 0.45 ns at
+fast (placement estimates), and
+no SRAM inputs were left with negative
+hold after repair. The early branch is inside the block and needs nothing from the chip.
 
 Resets
 ------
@@ -269,8 +284,8 @@ for its reset to be released.
 ``pclk`` must not run faster than 25 MHz, because the ``presetn`` minimum relies on two
 ``pclk`` cycles covering four ``clk`` cycles. ``test_mode`` bypasses both synchronizers so
 that the reset pins act directly in scan test. The four-state reset check (``make
-own-reset``) found no control output unknown after reset on the final netlist of
-route_run3.
+own-reset``) found none control
+outputs unknown after reset on the final netlist of the release run.
 
 Memory BIST
 -----------
@@ -282,25 +297,31 @@ with two backgrounds on all eleven macros at the core clock. From an idle block,
 or one edge later when ``bist_en`` changes close to a ``clk`` edge. ``bist_fail`` is valid
 while ``bist_done`` is high. Both are sticky levels for the tester's own clock. Lowering
 ``bist_en`` ends BIST, clears the state and gain memories, and returns the block to normal
-use about 1,030 cycles later. The host then reloads the gains. The testbench's BIST run
-passes on the final netlist of route_run3, and a stuck SRAM bit planted in a copy of the
-design makes it fail, as it must (both in signoff_run3).
+use about 1,030 cycles later. The host then reloads the gains. Sign-off runs the
+testbench's ``bist`` run on the final netlist, and also ``bist_stuck``, in which the SRAM
+simulation model reads one bit of every word of a gain macro as 0 and the bench requires
+``bist_fail``. In the release run the two gave
+pass.
 
 Scan
 ----
 
 Scan test drives ``test_mode`` and ``scan_en`` high and ``clk`` and ``pclk`` in phase at
-40 ns. There are eight balanced chains, from ``scan_in[i]`` to ``scan_out[i]``, of 697 to
-698 flops each. One lockup latch (``scan_lockup_6``) sits where a chain passes from the
-``clk`` tree to the ``pclk`` tree. ``scan_en`` also forces the clock gates on. The shift
-check (``make own-scan``) holds ``rst_n`` and ``presetn`` high and ``bist_en`` low, and
-passes every chain on the final netlist of route_run3.
+40 ns. There are eight balanced chains, from ``scan_in[i]`` to ``scan_out[i]``, of
+708 to 709 flops
+each. One lockup latch (``scan_lockup_`` and the number of its chain) sits where the chain
+that ends in the ``pclk`` flops passes from the ``clk`` tree to the ``pclk`` tree.
+``scan_en`` also forces the clock gates on. The shift check (``make own-scan``) holds
+``rst_n`` and ``presetn`` high and ``bist_en`` low, and on the final netlist of the release
+run it passed all eight of the eight chains.
 
 Views delivered
 ---------------
 
-``make flow-views`` writes every view into build/be/views, and the hand-off views note in
-views/ gives how each was built and which run and commit it came from.
+``make flow-views`` writes every view into build/be/views and then copies the LEF, the two
+Liberty files and the three SDC files into views/, so the views kept in the repository are
+always those of the last database built. The hand-off views note in views/ gives how each
+was built and which run and commit it came from.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +358,10 @@ Sign-off compares every view kept in views/ with a fresh build.
 What was not checked
 --------------------
 
-* The kit's extra DRC rules. Sign-off ran the main rules only (clean on signoff_run3), as
-  a release does for a design of over 10,000 cells. On route_run1 two parts of the extra
-  rules were still running after 6 hours.
+* The kit's extra DRC rules. Sign-off ran the main rules only
+  (no violation violations in the release run), as a release does
+  for a design of over 10,000 cells. On route_run1 two parts of the extra rules were still
+  running after 6 hours.
 * Density. Sign-off did not check it. The TopMetal1 straps alone cover about 40% (four
   24 um straps every 228.55 um), and whether fill is needed on the other layers is not
   known.
@@ -351,8 +373,10 @@ What was not checked
 Status
 ------
 
-Sign-off run signoff_run3 ended SIGNOFF OPEN. Four checks are open, each with its figure in
-the pending list: 33 pins over the 1 ns slew limit at slow, one APB response register
-0.511 ns from the mean clock arrival (limit 0.5 ns), the final netlist that cannot be paired
-with the RTL because synthesis merges equal flip-flops, and mutant detection at 83.3%
-(bar 85%). Until a full sign-off run passes, every view comes from the best routed database.
+Sign-off of the release run's ``make signoff`` ended with ``SIGNOFF FAIL islay_wfc (not
+signed off): 29 passed; failed: electrical; open: clocks``. The one failed item of
+``electrical`` was its pending row, under which nothing failed any more, and the row was
+removed at the release commit. Two items remain open, each with its figure in the pending
+list: port skew in ``clocks`` (0.771 ns at slow against 0.5 ns, on the registers of
+``u_mbist``'s gated tree) and the project's utilization check (52.61% against 52% +- 0.5).
+While any item is open the block is not signed off, and the README says so.

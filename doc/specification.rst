@@ -674,8 +674,9 @@ The tree builder makes one tree for the registers, with a fanout of at most 8 (t
 Liberty limit) at every level, and a separate tree below each clock gate. It builds a
 gated tree from the middle of its registers and joins the gate to it with a plain wire, so
 a gate whose registers lie in more than one channel needs help first. ``u_mbist``'s gate
-clocks the BIST broadcast registers of every macro row, in C1, C2 and beside IBUF, and in
-route_run6 its wire ran 740 um with 2.25 ns of slew. Before the tree is built,
+clocks the BIST broadcast registers of every macro row, in C1, C2 and beside IBUF. The
+record of route_run6 in runs/ shows that gate joined to its tree by one wire across R2 and
+R3, with a clock slew far over the limit. Before the tree is built,
 flow/scripts/cts_pre.tcl splits the loads of such a gate into groups by height (a gap of
 more than 100 um starts a group) and gives the gate one buffer beside it and one buffer in
 the middle of each group. The builder then builds and balances a tree per group.
@@ -711,10 +712,11 @@ The flow repairs against the same corners: flow/scripts/corner_rc.tcl applies th
 platform's wire estimates again per corner with that scale before every repair, and slew
 and capacitance are repaired with 20% to spare at placement.
 
-Antenna diodes load the nets that they protect, and in route_run6 the last antenna repair
-left 15 pins over the slew limit. The antenna repair at global route follows the slew
-repair, and no repair can follow it in the same step (repair_design stops with EST-0104),
-so from global route on slew is repaired with 30% to spare. The diodes raised the slew of
+Antenna diodes load the nets that they protect, and the record of route_run6 in runs/ shows
+pins left over the slew limit by the last antenna repair, after the last slew repair. The
+antenna repair at global route follows the slew repair, and no repair can follow it in the
+same step (repair_design stops with EST-0104), so from global route on slew is repaired
+with 30% to spare. The diodes raised the slew of
 their nets by up to 20% on a trial route of this placement, and
 flow/scripts/route_antennas.tcl reports each diode net's slew before and after its diodes
 in every run.
@@ -725,7 +727,9 @@ on the routed database, then routes the changed nets again incrementally. Nets t
 repair changes are timed on their global routes. Its own antenna repair can add diodes
 after its slew repair, so each round ends with a verdict on a fresh extraction of its
 result. Rounds stop at the first clean verdict, and the stage fails if a pin is still over
-its slew, capacitance or fanout limit after the third round.
+its slew, capacitance or fanout limit after the third round. The ECO repairs no clock net,
+so it stops before its repair when a load of a clock gate lies more than 400 um from the
+gate, because such a wire must be mended at the clock-tree step.
 
 Modes
 -----
@@ -804,8 +808,8 @@ The first routed layout (run route_run1), on a core sized for two lanes, held
 3,717,375 um2 of cells and macros, and 52% of that is 7.15 mm2. R3 needs a core width
 of 3,408 um (below), so the core is 3,408.00 um by 2,105.46 um (557 rows of 3.78 um,
 7.175 mm2) and the die is 3,428.25 um by 2,128.14 um, 1.61:1 with the long side south.
-Placement fills 50.4% of this core (run place_run6), and the clock tree, hold buffers
-and the timing ECO bring it to the routed figure in the README.
+The clock tree, hold buffers and the timing ECO add cells after placement, and the README
+gives the utilization of the routed layout.
 
 The macros block Metal1 to Metal4 and carry every signal pin on one long edge, the
 south edge in R0. They are placed in R0 or MX so that the pin edge faces the logic that
@@ -878,10 +882,12 @@ every other strap.
 The TopMetal1 straps come in 29 pairs of 24 um: 15 pairs at a pitch of one fifteenth of
 the die width, one of them under each tap pair, and 14 pairs midway between them that
 stop at the core edge. The midway pairs halve the run of each followpin to a via stack,
-from 114 um to 57 um. In route_run6, with the 15 pairs alone, sign-off read 69.0% of the
-DC limit on a VSS followpin under the R3 read registers. With the same placement and a
-vectorless power estimate, the midway pairs took the worst followpin there from 49.9% to
-31.4% of the limit, and global routing lost 0.75% of its resources.
+from 114 um to 57 um. We added them because the record of route_run6 in runs/ shows the
+current density of a VSS followpin under the R3 read registers close to its limit with the
+15 pairs alone. On a trial placement of the release design with a vectorless power
+estimate (0.2 input activity), the midway pairs took the worst followpin under R3 from
+49.9% to 31.4% of the limit, and global routing lost 0.75% of its resources and stayed
+without overflow.
 
 Peak workload
 ~~~~~~~~~~~~~

@@ -5,16 +5,12 @@ Hand-off reports: IR drop and current density at the peak workload
 every supply wire and via into build/be/views/reports, beside the other hand-off views. The
 IR figures are sign-off's own (one OpenROAD psm run per rail in build/signoff/islay_wfc/ir),
 and the current densities come from signoff/scripts/current_density.py on the currents of
-those runs. This record holds the figures of the reports now in that folder, which were
-written from sign-off run signoff_run3 on the final database of route_run3 after the grid
-step of commit ad4d29b. The block is not signed off, and a new run replaces the figures
-below.
+those runs. ``make signoff`` writes both reports at its end, so this record holds the
+figures of the release run, release_1_0, on its final database.
 
-The reports were written again from signoff_run4 on route_run6. There the workload's
-power is 44.4 mW, the worst drop 0.68% on VDD (8.18 mV) and 0.61% on VSS (7.33 mV), and
-the worst current density at 1.25 times 69.0% of the DC limit, on a VSS Metal1 followpin
-at (2650.34, 631.26) um under the R3 read registers, against a limit of 70%. The tables
-below still hold the figures of signoff_run3.
+The grid of this run has 29 TopMetal1 strap pairs. The 14 pairs midway between the tap
+pairs were added because the record of route_run6 in runs/ showed the current density of a
+Metal1 followpin under the R3 read registers close to its limit.
 
 Workload and power
 ------------------
@@ -34,17 +30,20 @@ input beats and the idle time between frames are left out.
    * - Figure
      - Value
    * - Window
-     - 3,720,132 ns to 4,289,301 ns (569,169 ns, 58,629 cycles of 9.708 ns)
+     - 3,720,132 ns to 4,289,301 ns
+       (58,629 cycles of 9.708 ns)
    * - Corner and mode
      - typ_1p20V_25C, ``func``, ``clk`` at 9.708 ns and ``pclk`` at 40 ns
    * - Total power
-     - 43.28 mW
+     - 45.46 mW
    * - Internal, switching, leakage
-     - 32.60, 10.66 and 0.02 mW
+     - 34.17, 11.27 and
+       0.023 mW
    * - Clock network, SRAMs
-     - 16.10 and 9.64 mW
+     - 18.18 and 9.64 mW
    * - Pins annotated with activity
-     - 100% of 145,172
+     - 100% of
+       145,726
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -64,113 +63,66 @@ is 1.6% at the workload's own power.
      - Average drop
      - Where (um, die coordinates)
    * - VDD
-     - 8.27 mV (0.69%)
-     - 0.86%
-     - 2.54 mV
-     - ``clkbuf_3_7_2_clk_regs`` at (2018.64, 627.99)
+     - 4.39 mV
+       (0.37%)
+     - 0.46%
+     - 1.70 mV
+     - FILLER_162_2710, (1,311.1, 627.5)
    * - VSS
-     - 7.12 mV (0.59%)
-     - 0.74%
-     - 2.54 mV
-     - ``clkbuf_4_12_0_clk_regs`` at (2060.88, 624.09)
+     - 4.45 mV
+       (0.37%)
+     - 0.46%
+     - 1.68 mV
+     - FILLER_203_3404, (1,644.5, 782.5)
 
-Both worst points lie in C2 about 23 um south of FB0's pin edge, where the flow places the
-read registers of the frame buffers. The drop of the chip grid down to the taps is not
-included.
+The drop of the chip grid down to the taps is not included.
 
 Current density
 ---------------
 
 The currents of both psm runs are scaled by 1.25 and compared with 70% of the
-DCCURRENTDENSITY of each layer in the kit's technology LEF (sg13g2_tech.lef). The check
-passes. The worst segment or via array of each layer:
+DCCURRENTDENSITY of each layer in the kit's technology LEF (sg13g2_tech.lef), and the
+script fails if any segment or via array goes over that share. The table gives the worst
+segment or via array of each layer as a share of its DC limit. The report itself also gives
+the current and the place of each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 14 16 10 40
+   :widths: 22 18 30 30
 
-   * - Net
-     - Layer
+   * - Layer
      - DC limit
-     - Worst
-     - Of limit
-     - Where (um)
-   * - VDD
-     - Metal1
+     - VDD, worst of limit
+     - VSS, worst of limit
+   * - Metal1
      - 1 mA/um
-     - 0.5356 mA/um
-     - 53.6%
-     - (2601.84, 627.48), 0.26 um wide
-   * - VDD
-     - Via1 to Via4
+     - 36.4%
+     - 44.1%
+   * - Via1 to Via4
      - 0.4 mA/cut
-     - 0.0521 mA/cut
-     - 13.0%
-     - stack at (2399.07, 627.39), 4 cuts each
-   * - VDD
-     - Metal4
+     - 8.3%
+     - 7.8%
+   * - Metal4
      - 2 mA/um
-     - 0.1166 mA/um
-     - 5.8%
-     - (335.39, 1979.52), 2.81 um wide
-   * - VDD
-     - Metal5
-     - 2 mA/um
-     - 0.2414 mA/um
-     - 12.1%
-     - (2398.51, 627.48), 0.2 um wide
-   * - VDD
-     - TopVia1
-     - 1.4 mA/cut
-     - 0.0521 mA/cut
-     - 3.7%
-     - same stack, 4 cuts
-   * - VDD
-     - TopMetal1
-     - 15 mA/um
-     - 0.3497 mA/um
-     - 2.3%
-     - (1038.97, 2077.12), 24 um wide
-   * - VSS
-     - Metal1
-     - 1 mA/um
-     - 0.5362 mA/um
-     - 53.6%
-     - (2182.45, 623.70), 0.235 um wide
-   * - VSS
-     - Via1 to Via4
-     - 0.4 mA/cut
-     - 0.0427 mA/cut
-     - 10.7%
-     - stack at (1514.87, 631.17), 4 cuts each
-   * - VSS
-     - Metal4
-     - 2 mA/um
-     - 0.0635 mA/um
-     - 3.2%
-     - (1976.81, 1929.52), 2.81 um wide
-   * - VSS
-     - Metal5
-     - 2 mA/um
-     - 0.1979 mA/um
-     - 9.9%
-     - (1514.32, 631.26), 0.2 um wide
-   * - VSS
-     - TopVia1
-     - 1.4 mA/cut
-     - 0.0427 mA/cut
+     - 6.4%
      - 3.0%
-     - same stack, 4 cuts
-   * - VSS
-     - TopMetal1
-     - 15 mA/um
-     - 0.3318 mA/um
+   * - Metal5
+     - 2 mA/um
+     - 9.7%
+     - 8.4%
+   * - TopVia1
+     - 1.4 mA/cut
+     - 2.4%
      - 2.2%
-     - (1068.97, 2067.12), 24 um wide
+   * - TopMetal1
+     - 15 mA/um
+     - 2.6%
+     - 2.4%
 
-The worst wires are Metal1 followpins in the same rows south of FB0 and FB1 as the worst
-drop. The report has no Metal2 or Metal3 row, because the grid has no wires on them and its
-via stacks only pass through, and TopVia2 and TopMetal2 are not used.
+The worst segment of all is on
+a VSS Metal1 followpin at (1,071, 624) um.
+The report has no Metal2 or Metal3 row, because the grid has no wires on them and its via
+stacks only pass through, and TopVia2 and TopMetal2 are not used.
 
 How the limits are read
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,6 +144,6 @@ Not covered
 
 The reports rest on the typical corner's power and on the kit's SRAM Liberty for the
 macros' share. The current through each tap, the drop of the chip grid above the taps and
-the inside of the SRAMs were not analysed. build/own/current/report.txt, where ``make
-own-current`` writes, holds at present the expected failure of that target on a missing
-IR folder, so the figures above come from the copy in build/be/views/reports.
+the inside of the SRAMs were not analysed. In ``make signoff`` the own checks write the
+current-density report into build/own/current/report.txt from sign-off's IR folder, and
+``make handoff-reports`` copies it beside the IR reports.

@@ -22,3 +22,11 @@ route_run6_global,29cc584,global route,0.062,0.000,0.100,0,,
 route_run6_routed,29cc584,routed and extracted (corner scale),-0.20,-0.37,-0.19,0,0,
 route_run6,819dcf8,timing ECO in three rounds and GDS,0.01,0.000,0.05,0,0,3766603
 signoff_run4,6857474,sign-off on route_run6,0.013,0.000,0.046,0,0,3766603
+release_try_e386f8b,e386f8b,clock tree (stopped by hand: port register 0.482 ns from the mean),,,,,,
+release_try_1b5738c,1b5738c,global route stopped (GRT-0116 after hold repair),,,,,,
+release_try_5675cd2,5675cd2,global route stopped (GRT-0116 after hold repair),,,,,,
+release_try_b6b6df3,b6b6df3,timing ECO stopped after three rounds (2 pins at 1.038 ns),0.095,0.000,0.050,0,0,
+release_1_0_global,b6b6df3,global route,0.09,0.000,0.05,0,,
+release_1_0_routed,b6b6df3,routed and extracted (corner scale),-0.01,,-0.13,0,0,
+release_1_0,f85d1ec,timing ECO in two rounds and GDS,0.050,0.000,0.052,0,0,3775270
+signoff_release_1_0,f85d1ec,sign-off inside make signoff,0.050,0.000,0.052,0,0,3775270

@@ -7,14 +7,16 @@ half-plane modes, transforms the prediction back and streams out the predicted m
 commands. It is one flat block, `islay_wfc`, on IHP SG13G2 at 103 MHz, with eleven
 1024x64 SRAMs and gains loaded over APB.
 
-![Routed layout, run route_run6](runs/routed.png)
+![Routed layout, release 1.0](runs/routed.png)
 
-The block is **not signed off**. The routed GDS of run `route_run6` passes sign-off's
-timing in every mode at every corner, LVS, DRC (main rules), IR drop, the rtl comparison
-and mutants, and two checks remain open, listed in signoff/pending and below
-(`signoff_run4`: SIGNOFF OPEN, 28 checks passed, clocks and electrical open). RTL freeze is declared at commit `c29e22f`, the last
-one that changed rtl/. From here an RTL change needs a reason from a report, a review or
-a failing test.
+The block is **not signed off**. Release 1.0 was built by `make signoff` (run `release_1_0`,
+flow commit `f85d1ec`, runs/release_1_0.rst). Its routed GDS passes sign-off's timing in
+every mode at every corner, slew, capacitance and fanout, LVS, DRC (main rules), IR drop,
+the rtl comparison and mutants. Two items remain open, listed in signoff/pending and below:
+port skew in sign-off's `clocks` check (0.771 ns at slow, limit 0.5 ns) and the project's
+utilization check (52.61%, target 52% +- 0.5). RTL freeze is declared at commit `c29e22f`,
+the last one that changed rtl/ apart from the change below. From here an RTL change needs a
+reason from a report, a review or a failing test.
 
 One RTL change has been made since the freeze, in commit `36d2665`. The BIST broadcast
 register in `wfc_mbist` held 64 copies of a two-bit pattern. Synthesis merged them, so
@@ -25,47 +27,46 @@ the two pattern bits, and its macros take their BIST inputs from it.
 
 ## Targets and results
 
-Each figure names the run that made it. Bench, synthesis and sign-off figures come from
-the RTL of commit `36d2665`. Run `route_run6` was built from a clean checkout: placement
-and the clock tree at commit `396476e`, routing from `29cc584`, and the ECO's three rounds
-with the scripts of `819dcf8` (runs/route_run6.rst says which round ran with which
-script). Sign-off is `signoff run signoff/islay_wfc.toml --record` on that layout at
-commit `6857474` (run `signoff_run4`, runs/signoff.csv).
+Every figure below comes from run `release_1_0`: `make signoff` from a clean clone with an
+empty build folder, its stages up to detailed routing built at commit `b6b6df3` and the
+timing ECO, views and sign-off at commit `f85d1ec`, whose only change was the ECO script
+(runs/release_1_0.rst gives every step). Sign-off is the `signoff run
+signoff/islay_wfc.toml --record` of that `make signoff`; runs/signoff.csv holds its figures.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Latency, last input beat to last command beat | 60,000 cycles | 58,629 | bench `workload`, `signoff_run4` |
-| Frame interval, frames back to back | 68,000 cycles | 58,629 | bench `saturated`, `signoff_run4` |
-| Cells, planned about 32,000 | 64,000 ceiling | 29,993 (36,620 with ABC buffers) | `signoff_run4` size |
-| Lane count | 1 to 2 | 1 (two lanes give 39,038 cells) | `synth_lanes2` |
-| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.013 / +2.584 / +3.627 ns (mbist the same) | `signoff_run4` |
-| Setup slack, shift, slow / typical / fast | 0 ns | +3.747 / +6.124 / +7.462 ns | `signoff_run4` |
-| Hold slack, every mode, slow / typical / fast | 0 ns | +0.121 / +0.078 / +0.046 ns | `signoff_run4` |
-| Port register skew from the mean clock arrival | 0.5 ns | 1.064 ns at slow, u_mbist.done_q (open) | `signoff_run4` |
-| Clock pin slew at typical | 150 ps | 794 ps on 43 pins of u_mbist's gated tree (open) | `signoff_run4` |
-| Slew, capacitance and fanout limits | none over | 15 pins over 1 ns of slew at slow, worst 1.636 ns (open); capacitance and SRAM pins pass | `signoff_run4` |
-| Global route overflow | 0 | 0 | `route_run6` |
-| Router violations and antennas | 0 | 0 and 0 | `route_run6`, `signoff_run4` |
-| DRC, the kit's KLayout deck (main rules) | clean | clean, with the grid clearance at the grid stage | `signoff_run4` |
-| LVS | clean | clean, the SRAMs as the kit's black boxes | `signoff_run4` |
-| Utilization at 1.6:1, long side south | 52% | 52.49% | `route_run6`, signoff/scripts/utilization.py |
-| Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um | `route_run6` |
-| Bench on RTL, 12 runs | pass | pass | `signoff_run4` bench |
-| Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass (24 items) | `signoff_run4` gatesim |
-| Line and branch coverage | 90% | 99.1% and 98.3% | `signoff_run4` coverage |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | `signoff_run4` mutants |
-| Equivalence, final netlist against synthesis | proved | proved | `signoff_run4` |
-| Final netlist against the RTL | proved | pass (flip-flops kept apart in synthesis) | `signoff_run4` rtl |
-| Power of the workload's busy span | planned 100 mW | 44.4 mW | `signoff_run4` |
-| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.68% VDD, 0.61% VSS | `signoff_run4` |
-| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 69.0% (a VSS Metal1 followpin under the R3 read registers) | `signoff_run4`, signoff/scripts/current_density.py |
-| Scan shift through every chain, final netlist | pass | pass, 8 chains of 708 to 709 flops | `make own-scan` on route_run6 |
-| No unknown control output after reset, final netlist | pass | pass | `make own-reset` on route_run6 |
+| Target | Limit | Measured |
+|---|---|---|
+| Latency, last input beat to last command beat | 60,000 cycles | 58,629 (bench `workload`) |
+| Frame interval, frames back to back | 68,000 cycles | 58,629 (bench `saturated`) |
+| Cells, planned about 32,000 | 64,000 ceiling | 29,993 (36,620 with ABC buffers) |
+| Lane count | 1 to 2 | 1 (two lanes give 39,038 cells, run `synth_lanes2`) |
+| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.050 / +2.440 / +3.538 ns |
+| Setup slack, shift, slow / typical / fast | 0 ns | +3.697 / +6.094 / +7.453 ns |
+| Hold slack, every mode, slow / typical / fast | 0 ns | +0.132 / +0.093 / +0.052 ns |
+| Port register skew from the mean clock arrival | 0.5 ns | 0.771 ns at slow, `u_mbist.fail_q`, 14 of 170 port registers over (open) |
+| Clock pin slew at typical | 150 ps | 85 ps |
+| Slew, capacitance and fanout limits | none over | none over |
+| Global route overflow | 0 | 0 |
+| Router violations and antennas | 0 | 0 and 0 |
+| DRC, the kit's KLayout deck (main rules) | clean | clean |
+| LVS | clean | clean, the SRAMs as the kit's black boxes |
+| Utilization at 1.6:1, long side south | 52% | 52.61%, outside the project's 52% +- 0.5 (open) |
+| Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um |
+| Bench on RTL, 12 runs | pass | pass |
+| Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass |
+| Line and branch coverage | 90% | 99.1% and 98.3% |
+| Mutants caught, all modules / control | 85% / 70% | 90% / 90% |
+| Equivalence, final netlist against synthesis | proved | proved |
+| Final netlist against the RTL | proved | pass |
+| Power of the workload's busy span | planned 100 mW | 45.5 mW |
+| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.37% VDD, 0.37% VSS |
+| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 44.1% (a VSS Metal1 followpin at (1,071, 624) um), signoff/scripts/current_density.py |
+| Scan shift through every chain, final netlist | pass | pass, 8 chains of 708 to 709 flops |
+| No unknown control output after reset, both netlists | pass | pass |
 
-Runtimes of route_run6 (8 threads): placement 23 min (4 threads), clock tree 4.3 min,
-global route 17.8 min, detailed route 38.8 min, fill and final report 6 min, timing ECO in
-three rounds 32, 17 and 29 min, final report and GDS of the ECO variant 10 min, views 7 min,
-sign-off 49 min.
+Runtimes of release_1_0: synthesis, scan, floorplan and placement 8 min (4 threads), then on
+8 threads the clock tree 1.7 min, global route with its repairs and antenna repair 5.7 min,
+detailed route 21.7 min, fill and report 3.7 min, timing ECO 21 and 12 min (two rounds, the
+second clean), report and GDS 3.6 min, views 3 min, sign-off 30 min on 15 cores.
 
 ## What is closed and what is open
 
@@ -78,15 +79,21 @@ power grid, placement, the clock tree with an early SRAM clock, routing, a timin
 the routed database, the GDS, the hand-off views (views/, rebuilt and compared by
 sign-off) and the project's own scripts.
 
+Closed in release 1.0: the clock slew and fanout of `u_mbist`'s gated tree (a buffer per
+macro row below the gate at the clock-tree step), slew, capacitance and fanout everywhere
+(a 30% slew margin from global route on, and an ECO in rounds that each end with a verdict
+on a fresh extraction), and current density (14 more TopMetal1 pairs, 69.0% before, 44.1%
+now).
+
 Open, each in signoff/pending with its figure:
 
-- `clocks`: u_mbist's one clock gate now clocks the BIST registers of every macro row, in
-  C1 and C2. The ECO's buffer beside the gate mended 2.25 ns of slew on the branch to C2
-  but made it early, so `u_mbist.done_q` sits 1.064 ns from the mean at slow, and a leaf
-  buffer of that tree drives 20 registers with 794 ps of slew at typical. The fix belongs
-  at the clock-tree step.
-- `electrical`: 15 pins over the 1 ns slew limit at slow (worst 1.636 ns), on nets that
-  the last ECO round's antenna repair gave diodes after its slew repair.
+- `clocks`: port skew 0.771 ns at slow (limit 0.5 ns). `u_mbist`'s gated tree arrives
+  late after extraction, although the clock-tree step had balanced the port registers to
+  0.14 ns on placement estimates. Three attempts have missed. The next is port balancing
+  on the extracted database in the ECO.
+- `utilization`: 52.61% of the core on the final layout, against the project's 52% +- 0.5.
+  The clock-tree relays, hold buffers and the ECO's relays and fanout splits added cell
+  area after placement.
 
 The kit's extra DRC rules were left out, as a release does for a design of over 10,000
 cells, and density was not checked.
@@ -113,13 +120,13 @@ database, and the project's own reset and scan-shift scripts. Legal placement is
 | `make bench` | `signoff run signoff/islay_wfc.toml --only lock,design,bench` |
 | `make -f flow/Makefile.flow flow-place` | synthesis, scan, floorplan, grid and placement |
 | `make flow-final` | clock tree, routing, fill, the timing ECO and the GDS |
-| `make flow-views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/be/views |
-| `make signoff` | everything above from a clean checkout, then `signoff run`, the own scripts and the IR and current reports |
+| `make flow-views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/be/views, the kept views copied into views/ and the picture into runs/ |
+| `make signoff` | everything above from a clean checkout, then `signoff run --record`, the own scripts and the IR and current reports |
 | `make own-checks` | the project's own scripts (scan shift, reset, current density, utilization) |
 
 `build/` should be a link to a folder outside the checkout, for example under
-/var/cache. The flow through placement takes about 22 minutes on 4 threads, the back end
-about 2 hours on 8, and a sign-off run about an hour.
+/var/cache. On this machine the flow through placement took 8 minutes on 4 threads, the
+back end about 75 minutes on 8, and a sign-off run 30 minutes (release_1_0).
 
 ## Layout of the repository
 
