@@ -35,18 +35,18 @@ How it ran
        and round 2 (12 minutes, clean verdict), report and GDS (3.6 minutes), views
        (3 minutes), then ``signoff run signoff/islay_wfc.toml --record`` and the own scripts.
    * - Release commit
-     - @@REL@@
+     - ``539bfb1``
      - The views and the picture that ``make flow-views`` copied, runs/signoff.csv from
        ``--record``, this record and the documents.
    * - ``signoff run signoff/islay_wfc.toml --release``
-     - @@REL@@
+     - ``539bfb1``
      - On the same build.
 
 So the layout is the result of ``make signoff`` at ``f85d1ec``, with the stages before the
 ECO built by the same commands from identical inputs at ``b6b6df3``. It is not a single
 uninterrupted ``make signoff`` from an empty build at one commit.
 
-Three earlier clean starts of this session did not get that far, and each led to a fix:
+Three earlier clean starts did not get that far, and each led to a fix:
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,17 @@ Sign-off
 
 The one failed item of ``electrical`` was its pending row: nothing failed under it, so the
 row was removed at the release commit. ``clocks`` stayed open on port skew.
+
+``signoff run signoff/islay_wfc.toml --release`` at the release commit ``539bfb1``, on the
+same build (27 minutes)::
+
+    SIGNOFF FAIL islay_wfc (not signed off): 31 passed; failed: clocks; not applicable: frozen, levels
+
+With ``--release`` no pending row is honoured, so the port skew of ``clocks`` fails, with
+the same figures. ``record`` passed against the runs/signoff.csv of the release commit,
+and ``rebuilt`` against its views. Release 1.0 is therefore made from this database and is
+not signed off. The project's utilization check (52.61%) is not part of sign-off and is
+open in signoff/pending.
 
 .. list-table::
    :header-rows: 1

@@ -68,6 +68,18 @@ Runtimes of release_1_0: synthesis, scan, floorplan and placement 8 min (4 threa
 detailed route 21.7 min, fill and report 3.7 min, timing ECO 21 and 12 min (two rounds, the
 second clean), report and GDS 3.6 min, views 3 min, sign-off 30 min on 15 cores.
 
+## Release 1.0
+
+Release 1.0 is commit `539bfb1`, made from run `release_1_0` (runs/release_1_0.rst). Its
+`make signoff` ended `SIGNOFF FAIL islay_wfc (not signed off): 29 passed; failed:
+electrical; open: clocks`, where the one failed item of `electrical` was its stale pending
+row, removed at the release commit. At the release commit, `signoff run
+signoff/islay_wfc.toml --release` on the same build ended `SIGNOFF FAIL islay_wfc (not
+signed off): 31 passed; failed: clocks; not applicable: frozen, levels`. The block is
+therefore **not signed off**: port skew (0.771 ns at slow against 0.5 ns) and the
+project's utilization check (52.61%) are open. The views in views/, the GDS and netlist in
+build/be/views and the figures above all come from this run.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/specification.rst), the interface description
