@@ -39,13 +39,10 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        and leaves about -0.25 ns of hold on all 1,408 data and mask pins.
      - serious
      - SRAM clock about 0.9 ns early at the slow corner.
-     - the clock-tree step of the release run, release_1_0 (SRAM clock
-       0.85 to
-       0.93 ns early at slow,
-       0.36 to
-       0.45 ns at fast,
-       no SRAM inputs below 0 hold
-       after repair), and sign-off's hold at both corners on the same run
+     - the release run, release_1_1: the tree step set every SRAM clock 0.9 ns early at
+       slow on its global route, the extraction gives 0.61 to 0.98 ns at slow and 0.16 to
+       0.40 ns at fast, 204 of the 1,408 pins have a hold buffer, and sign-off's hold
+       passes at both corners (+0.052 ns at fast)
    * - 4
      - A beat offered as ``A_BIST_EN`` fell was accepted and never written, and March
        C- left its patterns in GN and ST, so the first frame after BIST gave large
@@ -98,8 +95,7 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        TopMetal1 per rail.
      - the floorplan check (at least 46 Via4 cuts per macro and rail, 30 TopVia1 cuts
        under each tap), sign-off's IR check and signoff/scripts/current_density.py on
-       the release run (0.37% VDD,
-       44.1% of the DC limit). The
+       the release run, release_1_1 (0.29% VDD, 0.31% VSS, 37.2% of the DC limit). The
        275 um of TopMetal1 per rail is set by flow/scripts/pdn.tcl (29 straps of 24 um,
        696 um) and is not checked on its own.
    * - 12

@@ -8,9 +8,9 @@ time and test the block. The port behaviour is in the interface description, and
 floorplan and power-grid derivations are in the specification.
 
 Unless another run is named, every measured figure below comes from the release run,
-release_1_0, which rebuilt the block with one ``make signoff`` from a clean checkout of
-commit ``f85d1ec`` (see the record of release_1_0 in runs/). The views come from the
-final database of that run, and sign-off was run on the same database. Whether the block
+release_1_1, which rebuilt the block with one uninterrupted ``make signoff`` from a clean
+checkout of commit ``4c22800`` (see the record of release_1_1 in runs/). The views come
+from the final database of that run, and sign-off was run on the same database. Whether the block
 is signed off, and which checks are open, is given under Status at the end.
 
 Outline
@@ -26,7 +26,7 @@ Outline
    * - Core
      - 3,408.00 um x 2,105.46 um, 557 rows of 3.78 um, from (10.08, 11.34)
    * - Utilization
-     - 52.61% of the core, of which the macros take
+     - 51.55% of the core, of which the macros take
        40.46%
    * - Signal layers
      - Metal1 to Metal5
@@ -84,18 +84,18 @@ grid down to the taps adds to it and must fit in the chip's own budget.
    * - Figure
      - Value
    * - Power over the workload's busy span (typical corner)
-     - 45.5 mW, so about
-       38 mA per rail at 1.2 V
+     - 36.8 mW, so about
+       31 mA per rail at 1.2 V
    * - Worst static drop, VDD
-     - 4.39 mV
-       (0.37%)
+     - 3.49 mV
+       (0.29%)
    * - Worst static drop, VSS
-     - 4.45 mV
-       (0.37%)
+     - 3.70 mV
+       (0.31%)
    * - Worst current density at 1.25 times that power
        (signoff/scripts/current_density.py)
-     - 44.1% of the LEF's DC limit, on
-       a VSS Metal1 followpin at (1,071, 624) um (limit 70%)
+     - 37.2% of the LEF's DC limit, on
+       a VDD Metal1 followpin at (2,595, 627) um (limit 70%)
 
 The load is heaviest in the middle of the block, so the centre taps carry more than a
 fifth of the current. The plan's 30 TopVia1 cuts per tap cover up to 28% of it through one
@@ -161,8 +161,8 @@ load. The budgets below are input and output delays (maximum, with 0 ns minimum)
 mode, with the exceptions listed. They count from the clock edge at the register nearest
 the block's mean clock arrival, not from the clock pin, so they hold when the chip delivers
 the neighbour's clock at the same time as the mean arrival inside the block. After
-extraction that mean was 4.61 ns after the
-``clk`` pin at the slow corner.
+extraction that mean was 3.22 ns after the ``clk`` pin at the slow corner and 1.36 ns at
+the fast corner.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -215,13 +215,13 @@ mode at both corners, and the table gives the worst slack of the release run.
      - Slow (ns)
      - Fast (ns)
    * - Setup, ``func`` and ``mbist``
-     - +0.050
-     - +3.538
-   * - Setup, ``shift``
-     - +3.697
-     - +7.453
-   * - Hold, every mode
      - +0.132
+     - +3.739
+   * - Setup, ``shift``
+     - +3.744
+     - +7.462
+   * - Hold, every mode
+     - +0.167
      - +0.052
 
 The Liberty models carry the block's clock insertion delay as clock tree path arcs.
@@ -233,29 +233,25 @@ The Liberty models carry the block's clock insertion delay as clock tree path ar
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 4.15 to
-       5.39
-     - 1.85 to
-       2.64
+     - 2.03 to 4.14
+     - 0.90 to 1.86
    * - ``pclk``
-     - 1.50 to
-       1.71
-     - 0.66 to
-       0.75
+     - 0.68 to 0.95
+     - 0.29 to 0.40
 
 Early SRAM clock
 ~~~~~~~~~~~~~~~~
 
 The eleven SRAMs take their clock from an earlier point of the ``clk`` tree than the
 registers, about 0.9 ns earlier at the slow corner. The macros need about 1.06 ns of hold
-on their data and mask inputs at slow and 0.42 ns at fast, and the early clock covers that
-without hold buffers on the 1,408 data and mask pins. After the tree of the release run the
-SRAM clock was 0.85 ns to
-0.93 ns early at slow and
-0.36 ns to 0.45 ns at
-fast (placement estimates), and
-no SRAM inputs were left with negative
-hold after repair. The early branch is inside the block and needs nothing from the chip.
+on their data and mask inputs at slow and 0.42 ns at fast, and the early clock takes the
+place of hold buffers on most of the 1,408 data and mask pins. The tree step of the release run set
+every SRAM clock 0.9 ns ahead of the register mean on its global route. On the extraction
+the registers came out faster than that route had estimated, so the SRAM clocks are 0.61 to
+0.98 ns early at slow and 0.16 to 0.40 ns at fast, and hold buffers cover the rest: 204
+of the 1,408 data and mask pins are driven by one.
+Sign-off's hold is met at every SRAM input at both corners. The early branch is inside the
+block and needs nothing from the chip.
 
 Resets
 ------
@@ -284,8 +280,8 @@ for its reset to be released.
 ``pclk`` must not run faster than 25 MHz, because the ``presetn`` minimum relies on two
 ``pclk`` cycles covering four ``clk`` cycles. ``test_mode`` bypasses both synchronizers so
 that the reset pins act directly in scan test. The four-state reset check (``make
-own-reset``) found none control
-outputs unknown after reset on the final netlist of the release run.
+own-reset``) found no control output unknown after reset on the synthesized and the final
+netlists of the release run.
 
 Memory BIST
 -----------
@@ -300,8 +296,7 @@ while ``bist_done`` is high. Both are sticky levels for the tester's own clock. 
 use about 1,030 cycles later. The host then reloads the gains. Sign-off runs the
 testbench's ``bist`` run on the final netlist, and also ``bist_stuck``, in which the SRAM
 simulation model reads one bit of every word of a gain macro as 0 and the bench requires
-``bist_fail``. In the release run the two gave
-pass.
+``bist_fail``. In the release run both passed on the synthesized and the final netlists.
 
 Scan
 ----
@@ -313,7 +308,7 @@ each. One lockup latch (``scan_lockup_`` and the number of its chain) sits where
 that ends in the ``pclk`` flops passes from the ``clk`` tree to the ``pclk`` tree.
 ``scan_en`` also forces the clock gates on. The shift check (``make own-scan``) holds
 ``rst_n`` and ``presetn`` high and ``bist_en`` low, and on the final netlist of the release
-run it passed all eight of the eight chains.
+run all eight chains passed.
 
 Views delivered
 ---------------
@@ -359,7 +354,7 @@ What was not checked
 --------------------
 
 * The kit's extra DRC rules. Sign-off ran the main rules only
-  (no violation violations in the release run), as a release does
+  (no violations in the release run), as a release does
   for a design of over 10,000 cells. On route_run1 two parts of the extra rules were still
   running after 6 hours.
 * Density. Sign-off did not check it. The TopMetal1 straps alone cover about 40% (four
@@ -373,10 +368,9 @@ What was not checked
 Status
 ------
 
-Sign-off of the release run's ``make signoff`` ended with ``SIGNOFF FAIL islay_wfc (not
-signed off): 29 passed; failed: electrical; open: clocks``. The one failed item of
-``electrical`` was its pending row, under which nothing failed any more, and the row was
-removed at the release commit. Two items remain open, each with its figure in the pending
-list: port skew in ``clocks`` (0.771 ns at slow against 0.5 ns, on the registers of
-``u_mbist``'s gated tree) and the project's utilization check (52.61% against 52% +- 0.5).
-While any item is open the block is not signed off, and the README says so.
+The block is signed off as release 1.1. Sign-off in the release run's ``make signoff``
+ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen, levels, record``,
+and every one of the project's own scripts passed. At the release commit ``b6304c4``,
+``signoff run signoff/islay_wfc.toml --release`` on the same build ended with
+``SIGNOFF PASS islay_wfc: 32 passed; not applicable: frozen, levels``. Nothing is on the
+pending list.

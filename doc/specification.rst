@@ -689,7 +689,9 @@ same clock, enable and test enable. Each copy is a sink of the register tree lik
 other gate, with a short gated tree below it. Release 1.0 gave such a gate one buffer
 beside it and one buffer per group instead, each with a tree of its own, and ``u_mbist``'s
 registers sat 32 cells below ``clk``. That branch set the 4.6 ns insertion of release 1.0,
-to which every other branch was padded.
+to which every other branch was padded. With the copies, release 1.1 has 5 to 25 cells
+from ``clk`` to a register and a mean insertion of 3.22 ns at slow on the extraction
+(release_1_1 in runs/).
 
 Four steps follow the builder, in flow/scripts/cts_post.tcl, before the hold and setup
 repair:
@@ -979,8 +981,10 @@ TopVia1 under the taps
     to 29.4 mA (28% of the total).
 
 The power figure is a plan and the SRAM power is a typical-corner datasheet figure, so
-all of the above are estimates until the IR and current-density reports of the first
-routed design replace them.
+all of the above are estimates. The release run, release_1_1, measured 36.8 mW on the
+workload (9.6 mW of it in the SRAMs), a worst static drop of 0.29% on VDD and 0.31% on
+VSS, and at most 37.2% of the DC limit at 1.25 times that power, so the grid holds its
+limits with wide margin.
 
 Scan and clock gating
 ---------------------

@@ -6,7 +6,7 @@ every supply wire and via into build/be/views/reports, beside the other hand-off
 IR figures are sign-off's own (one OpenROAD psm run per rail in build/signoff/islay_wfc/ir),
 and the current densities come from signoff/scripts/current_density.py on the currents of
 those runs. ``make signoff`` writes both reports at its end, so this record holds the
-figures of the release run, release_1_0, on its final database.
+figures of the release run, release_1_1, on its final database.
 
 The grid of this run has 29 TopMetal1 strap pairs. The 14 pairs midway between the tap
 pairs were added because the record of route_run6 in runs/ showed the current density of a
@@ -35,15 +35,13 @@ input beats and the idle time between frames are left out.
    * - Corner and mode
      - typ_1p20V_25C, ``func``, ``clk`` at 9.708 ns and ``pclk`` at 40 ns
    * - Total power
-     - 45.46 mW
+     - 36.81 mW
    * - Internal, switching, leakage
-     - 34.17, 11.27 and
-       0.023 mW
+     - 27.01, 9.78 and 0.020 mW
    * - Clock network, SRAMs
-     - 18.18 and 9.64 mW
+     - 9.74 and 9.64 mW
    * - Pins annotated with activity
-     - 100% of
-       145,726
+     - 100% of 143,080
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -63,17 +61,15 @@ is 1.6% at the workload's own power.
      - Average drop
      - Where (um, die coordinates)
    * - VDD
-     - 4.39 mV
-       (0.37%)
-     - 0.46%
-     - 1.70 mV
-     - FILLER_162_2710, (1,311.1, 627.5)
+     - 3.49 mV (0.29%)
+     - 0.36%
+     - 1.36 mV
+     - hold11895, (1,320.2, 627.8)
    * - VSS
-     - 4.45 mV
-       (0.37%)
-     - 0.46%
-     - 1.68 mV
-     - FILLER_203_3404, (1,644.5, 782.5)
+     - 3.70 mV (0.31%)
+     - 0.39%
+     - 1.34 mV
+     - wire13034, (2,404.2, 624.1)
 
 The drop of the chip grid down to the taps is not included.
 
@@ -96,31 +92,31 @@ the current and the place of each.
      - VSS, worst of limit
    * - Metal1
      - 1 mA/um
-     - 36.4%
-     - 44.1%
+     - 37.2%
+     - 31.4%
    * - Via1 to Via4
      - 0.4 mA/cut
-     - 8.3%
-     - 7.8%
+     - 6.1%
+     - 7.1%
    * - Metal4
      - 2 mA/um
-     - 6.4%
-     - 3.0%
+     - 5.1%
+     - 2.4%
    * - Metal5
      - 2 mA/um
-     - 9.7%
-     - 8.4%
+     - 7.6%
+     - 6.6%
    * - TopVia1
      - 1.4 mA/cut
-     - 2.4%
-     - 2.2%
+     - 1.7%
+     - 2.0%
    * - TopMetal1
      - 15 mA/um
-     - 2.6%
-     - 2.4%
+     - 2.0%
+     - 1.9%
 
-The worst segment of all is on
-a VSS Metal1 followpin at (1,071, 624) um.
+The worst segment of all is on a VDD Metal1 followpin at (2,594.6, 626.8) um, at the top
+of C2 below row R3. Release 1.0 had 44.1% on a VSS followpin, with 45.5 mW.
 The report has no Metal2 or Metal3 row, because the grid has no wires on them and its via
 stacks only pass through, and TopVia2 and TopMetal2 are not used.
 

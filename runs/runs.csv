@@ -30,3 +30,14 @@ release_1_0_global,b6b6df3,global route,0.09,0.000,0.05,0,,
 release_1_0_routed,b6b6df3,routed and extracted (corner scale),-0.01,,-0.13,0,0,
 release_1_0,f85d1ec,timing ECO in two rounds and GDS,0.050,0.000,0.052,0,0,3775270
 signoff_release_1_0,f85d1ec,sign-off inside make signoff,0.050,0.000,0.052,0,0,3775270
+clock_tree_try3,558330e,timing ECO in two rounds on release_1_0's placement,0.120,0.000,0.048,0,0,
+release_1_1_start1,a777c34,placement (stopped by hand to drop the stale clocks row),,,,,,
+release_1_1_start2,9ce1484,views written; flow-records stopped (no routing layers),,,,,,
+release_1_1_start3,be30609,detailed route (stopped by hand: nested gate hung and antenna on start 2),,,,,,
+release_1_1_placed,4c22800,placed (ideal clocks),0.03,0.000,,,,3623918
+release_1_1_cts,4c22800,clock tree after hold repair (placement estimates),-1.58,-49.23,-0.25,,,3686726
+release_1_1_global,4c22800,global route,0.14,0.000,0.10,0,,3694698
+release_1_1_routed,4c22800,routed and extracted (corner scale),-0.27,-1.33,-0.06,0,0,
+release_1_1,4c22800,timing ECO in two rounds and GDS,0.132,0.000,0.052,0,0,3699038
+signoff_release_1_1,4c22800,sign-off inside make signoff,0.132,0.000,0.052,0,0,3699038
+signoff_release_1_1_release,b6304c4,signoff --release on the same build,0.132,0.000,0.052,0,0,3699038

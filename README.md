@@ -7,31 +7,29 @@ half-plane modes, transforms the prediction back and streams out the predicted m
 commands. It is one flat block, `islay_wfc`, on IHP SG13G2 at 103 MHz, with eleven
 1024x64 SRAMs and gains loaded over APB.
 
-![Routed layout, release 1.0](runs/routed.png)
+![Routed layout, release 1.1](runs/routed.png)
 
-The block is **not signed off**. Release 1.0 was built by `make signoff` (run `release_1_0`,
-flow commit `f85d1ec`, runs/release_1_0.rst). Its routed GDS passes sign-off's timing in
-every mode at every corner, slew, capacitance and fanout, LVS, DRC (main rules), IR drop,
-the rtl comparison and mutants. Two items remain open, listed in signoff/pending and below:
-port skew in sign-off's `clocks` check (0.771 ns at slow, limit 0.5 ns) and the project's
-utilization check (52.61%, target 52% +- 0.5). RTL freeze is declared at commit `c29e22f`,
-the last one that changed rtl/ apart from the change below. From here an RTL change needs a
-reason from a report, a review or a failing test.
+The block is **signed off** as release 1.1. One uninterrupted `make signoff` from a clean
+clone of commit `4c22800` with an empty build folder (run `release_1_1`) built every stage
+from synthesis to GDS, and its sign-off ended `SIGNOFF PASS islay_wfc: 31 passed; not
+applicable: frozen, levels, record`, with every one of the project's own scripts passing.
+Its outputs are the release commit `b6304c4`, at which `signoff run signoff/islay_wfc.toml
+--release` on the same build ended `SIGNOFF PASS islay_wfc: 32 passed; not applicable:
+frozen, levels`. The pending list is empty.
+runs/release_1_1.rst is the record of both runs.
 
-One RTL change has been made since the freeze, in commit `36d2665`. The BIST broadcast
-register in `wfc_mbist` held 64 copies of a two-bit pattern. Synthesis merged them, so
-sign-off's rtl check could not pair the final netlist with the RTL, and when synthesis kept
-them apart their 64 nets crossed the die and overflowed global routing in row R3
-(runs/route_run4.rst, 7,812 units). Each macro row now has its own broadcast register with
-the two pattern bits, and its macros take their BIST inputs from it.
+RTL freeze is declared at commit `c29e22f`. One RTL change has been made since, in commit
+`36d2665`: each macro row of `wfc_mbist` has its own BIST broadcast register. The 64
+copies of one register that it replaced were either merged by synthesis, which sign-off's
+rtl comparison could not pair with the RTL, or kept apart, and then their nets crossed the
+die and overflowed global routing in row R3 (runs/route_run4.rst). From here an RTL change needs a reason from a
+report, a review or a failing test, and a change after release is made as an ECO.
 
 ## Targets and results
 
-Every figure below comes from run `release_1_0`: `make signoff` from a clean clone with an
-empty build folder, its stages up to detailed routing built at commit `b6b6df3` and the
-timing ECO, views and sign-off at commit `f85d1ec`, whose only change was the ECO script
-(runs/release_1_0.rst gives every step). Sign-off is the `signoff run
-signoff/islay_wfc.toml --record` of that `make signoff`; runs/signoff.csv holds its figures.
+Every figure below comes from run `release_1_1` at commit `4c22800`, from the report of its
+`signoff run signoff/islay_wfc.toml --record` unless another source is named.
+runs/signoff.csv holds the recorded figures.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -39,46 +37,61 @@ signoff/islay_wfc.toml --record` of that `make signoff`; runs/signoff.csv holds 
 | Frame interval, frames back to back | 68,000 cycles | 58,629 (bench `saturated`) |
 | Cells, planned about 32,000 | 64,000 ceiling | 29,993 (36,620 with ABC buffers) |
 | Lane count | 1 to 2 | 1 (two lanes give 39,038 cells, run `synth_lanes2`) |
-| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.050 / +2.440 / +3.538 ns |
-| Setup slack, shift, slow / typical / fast | 0 ns | +3.697 / +6.094 / +7.453 ns |
-| Hold slack, every mode, slow / typical / fast | 0 ns | +0.132 / +0.093 / +0.052 ns |
-| Port register skew from the mean clock arrival | 0.5 ns | 0.771 ns at slow, `u_mbist.fail_q`, 14 of 170 port registers over (open) |
-| Clock pin slew at typical | 150 ps | 85 ps |
+| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.132 / +2.750 / +3.739 ns |
+| Setup slack, shift, slow / typical / fast | 0 ns | +3.744 / +6.117 / +7.462 ns |
+| Hold slack, every mode, slow / typical / fast | 0 ns | +0.167 / +0.081 / +0.052 ns |
+| Port register skew from the mean clock arrival | 0.5 ns | 0.231 ns at slow, 0.146 typical, 0.115 fast; 0 of 170 port registers over |
+| Clock pin slew at typical | 150 ps | 89 ps |
 | Slew, capacitance and fanout limits | none over | none over |
 | Global route overflow | 0 | 0 |
 | Router violations and antennas | 0 | 0 and 0 |
 | DRC, the kit's KLayout deck (main rules) | clean | clean |
 | LVS | clean | clean, the SRAMs as the kit's black boxes |
-| Utilization at 1.6:1, long side south | 52% | 52.61%, outside the project's 52% +- 0.5 (open) |
+| Utilization at 1.6:1, long side south | 52% | 51.55% (signoff/scripts/utilization.py, 52% +- 0.5) |
 | Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um |
 | Bench on RTL, 12 runs | pass | pass |
 | Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass |
 | Line and branch coverage | 90% | 99.1% and 98.3% |
 | Mutants caught, all modules / control | 85% / 70% | 90% / 90% |
 | Equivalence, final netlist against synthesis | proved | proved |
-| Final netlist against the RTL | proved | pass |
-| Power of the workload's busy span | planned 100 mW | 45.5 mW |
-| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.37% VDD, 0.37% VSS |
-| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 44.1% (a VSS Metal1 followpin at (1,071, 624) um), signoff/scripts/current_density.py |
+| Final netlist against the RTL | proved | pass (44 of 20,209 compare points on random cycles) |
+| Power of the workload's busy span | planned 100 mW | 36.8 mW |
+| Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.29% VDD, 0.31% VSS |
+| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 37.2% (a VDD Metal1 followpin at (2,595, 627) um), signoff/scripts/current_density.py |
 | Scan shift through every chain, final netlist | pass | pass, 8 chains of 708 to 709 flops |
 | No unknown control output after reset, both netlists | pass | pass |
 
-Runtimes of release_1_0: synthesis, scan, floorplan and placement 8 min (4 threads), then on
-8 threads the clock tree 1.7 min, global route with its repairs and antenna repair 5.7 min,
-detailed route 21.7 min, fill and report 3.7 min, timing ECO 21 and 12 min (two rounds, the
-second clean), report and GDS 3.6 min, views 3 min, sign-off 30 min on 15 cores.
+Runtimes of release_1_1: synthesis, scan, floorplan and placement 11 min (4 threads), then
+on 8 threads the clock tree 3.6 min, global route with its repairs and antenna repair 7.0
+min, detailed route 20.6 min, fill and report 3.9 min, timing ECO 17.8 and 11.5 min (two
+rounds, the second clean), report, GDS, views and records 7.3 min, sign-off 28 min on 15
+cores, own scripts 6 min. Two hours in all.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `539bfb1`, made from run `release_1_0` (runs/release_1_0.rst). Its
-`make signoff` ended `SIGNOFF FAIL islay_wfc (not signed off): 29 passed; failed:
-electrical; open: clocks`, where the one failed item of `electrical` was its stale pending
-row, removed at the release commit. At the release commit, `signoff run
-signoff/islay_wfc.toml --release` on the same build ended `SIGNOFF FAIL islay_wfc (not
-signed off): 31 passed; failed: clocks; not applicable: frozen, levels`. The block is
-therefore **not signed off**: port skew (0.771 ns at slow against 0.5 ns) and the
-project's utilization check (52.61%) are open. The views in views/, the GDS and netlist in
-build/be/views and the figures above all come from this run.
+Release 1.0 (commit `539bfb1`, runs/release_1_0.rst) was not signed off: `--release`
+ended `SIGNOFF FAIL islay_wfc (not signed off): 31 passed; failed: clocks`, on a port skew
+of 0.771 ns at slow against 0.5 ns, and the project's utilization check read 52.61%. Both
+came from the clock tree. Release 1.1 changes only the clock tree step, the ECO and the
+records (runs/clock_tree_1_1.rst has the measurements and tries behind each change):
+
+- A clock gate whose loads lie in more than one row gets a copy per distant load group,
+  in place of one buffer per group with a tree of its own. The deepest branch fell from 46
+  to 25 cells, and the mean insertion at slow from 4.61 to 3.22 ns.
+- The tree builder buffers its trunks with buf_8 every 300 um, and clock nets are routed
+  on Metal3 to Metal5 and estimated with those layers' resistance.
+- SRAM clocks and port registers are balanced on a global route of the block, which sees
+  the detours round the macro rows, and each ECO round balances the port registers again
+  on the extraction. Port skew went from 0.771 to 0.231 ns.
+- The area recovered: clock buffers fell from 2,338 (106,052 um2) to 1,686 (41,227 um2)
+  and hold buffers from 35,589 to 24,228 um2, so utilization fell from 52.61% to 51.55%.
+  Power fell from 45.5 to 36.8 mW, nearly all of it in the clock network.
+- The ECO never hangs a clock gate that sits behind another gate, and its verdict counts
+  antenna nets.
+
+The RTL, floorplan, grid and placement scripts are those of release 1.0. The constraints
+differ only in the patterns of the crossing bundles and the lockup latches, which now match
+registers alone (`a93432c`).
 
 ## What is closed and what is open
 
@@ -91,21 +104,19 @@ power grid, placement, the clock tree with an early SRAM clock, routing, a timin
 the routed database, the GDS, the hand-off views (views/, rebuilt and compared by
 sign-off) and the project's own scripts.
 
-Closed in release 1.0: the clock slew and fanout of `u_mbist`'s gated tree (a buffer per
-macro row below the gate at the clock-tree step), slew, capacitance and fanout everywhere
-(a 30% slew margin from global route on, and an ECO in rounds that each end with a verdict
-on a fresh extraction), and current density (14 more TopMetal1 pairs, 69.0% before, 44.1%
-now).
+Closed in release 1.0: the clock slew and fanout of `u_mbist`'s gated tree, slew,
+capacitance and fanout everywhere (a 30% slew margin from global route on, and an ECO in
+rounds that each end with a verdict on a fresh extraction), and current density (14 more
+TopMetal1 pairs). Closed in release 1.1: port skew (0.231 ns at slow against 0.5 ns) and
+utilization (51.55%), both through the clock tree above.
 
-Open, each in signoff/pending with its figure:
+Open: nothing is on the pending list. Seen and left as they are in release 1.1:
 
-- `clocks`: port skew 0.771 ns at slow (limit 0.5 ns). `u_mbist`'s gated tree arrives
-  late after extraction, although the clock-tree step had balanced the port registers to
-  0.14 ns on placement estimates. Three attempts have missed. The next is port balancing
-  on the extracted database in the ECO.
-- `utilization`: 52.61% of the core on the final layout, against the project's 52% +- 0.5.
-  The clock-tree relays, hold buffers and the ECO's relays and fanout splits added cell
-  area after placement.
+- The global route estimate of the port registers' clock arrival differs from the
+  extraction by up to 0.213 ns at slow, against an aim of 0.15 ns. The ECO's balancing on
+  the extraction closes the skew, so the miss costs an ECO pass, not a sign-off item.
+- `u_pred.done_q_reg` sits in a one-row sliver between the FA and ST macro rows, where no
+  antenna diode fits. Its relay net needed the ECO's second round.
 
 The kit's extra DRC rules were left out, as a release does for a design of over 10,000
 cells, and density was not checked.
@@ -133,12 +144,13 @@ database, and the project's own reset and scan-shift scripts. Legal placement is
 | `make -f flow/Makefile.flow flow-place` | synthesis, scan, floorplan, grid and placement |
 | `make flow-final` | clock tree, routing, fill, the timing ECO and the GDS |
 | `make flow-views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/be/views, the kept views copied into views/ and the picture into runs/ |
+| `make flow-records` | cell area by class at four stages and the clock correlation, in build/be/records |
 | `make signoff` | everything above from a clean checkout, then `signoff run --record`, the own scripts and the IR and current reports |
 | `make own-checks` | the project's own scripts (scan shift, reset, current density, utilization) |
 
 `build/` should be a link to a folder outside the checkout, for example under
-/var/cache. On this machine the flow through placement took 8 minutes on 4 threads, the
-back end about 75 minutes on 8, and a sign-off run 30 minutes (release_1_0).
+/var/cache. On this machine the flow through placement took 11 minutes on 4 threads, the
+back end 73 minutes on 8, and a sign-off run 28 minutes (release_1_1).
 
 ## Layout of the repository
 
