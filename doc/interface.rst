@@ -7,6 +7,11 @@ mirror commands go out on the output stream, and the host loads the predictor's 
 and reads status through the APB. This document gives everything that is seen at the
 ports and registers. The specification describes how the block works inside.
 
+It describes release 1.2, which adds a command limit on the output stream (the register
+CMD_LIMIT and bit 4 of STATUS) to release 1.1. Release 1.1 is the same block without the
+limit. Release 1.2 is made as a functional ECO on the routed release 1.1 block, and with the
+limit off its output stream is bit for bit that of release 1.1.
+
 Ports
 -----
 
@@ -285,6 +290,12 @@ registers are 32 bits wide and ``paddr[1:0]`` must be zero.
      - RO
      - 0
      - cycles from the last input beat to the last output beat of the most recent frame
+   * - 0x0018
+     - CMD_LIMIT
+     - RW
+     - 0 after every clear
+     - command limit on ``out_data``: bit 31 ENABLE, bits 14:0 LIMIT (release 1.2, see
+       Command limit)
    * - 0x8000 + 16m + 4w
      - GAIN
      - RW
@@ -314,7 +325,11 @@ LATENCY wrap at 2^32.
    * - 3
      - bist_mode
      - the macros are in BIST mode
-   * - 31:4
+   * - 4
+     - limited
+     - a beat whose samples the command limit changed has been accepted at the output
+       port since ``rst_n`` or the last write to CMD_LIMIT (release 1.2)
+   * - 31:5
      -
      - zero
 
@@ -351,7 +366,7 @@ Error responses
 ``pslverr`` is 1, read data is zero and a write has no effect for:
 
 * an address with ``paddr[1:0]`` not zero,
-* an address from 0x0018 to 0x7FFF,
+* an address from 0x001C to 0x7FFF (0x0018 to 0x7FFF in release 1.1),
 * a write to ID, STATUS, FRAMES or LATENCY,
 * a word-3 gain write that does not complete a record, as above,
 * any access while the ready flag is low, that is during ``rst_n`` and the clear after
@@ -360,6 +375,159 @@ Error responses
 
 An access refused because the ready flag is low ends at once, with ``pready`` and
 ``pslverr`` high in the first cycle of the access phase.
+
+Command limit
+-------------
+
+The mirror driver behind the block needs its commands kept inside a stroke range that
+software sets, so that a diverging prediction cannot drive the mirror to its stops. With
+ENABLE set, each 16-bit two's complement sample x of ``out_data`` leaves the block as
+
+* LIMIT if x > LIMIT,
+* -LIMIT if x < -LIMIT,
+* x otherwise.
+
+LIMIT 0 therefore gives all-zero commands. -LIMIT is always representable, so a sample at
+the limit is never wrapped. The only sample that LIMIT 0x7FFF changes is -32768, which
+leaves as -32767 (0x8001), and that beat counts as limited. With ENABLE at 0 every sample
+leaves unchanged, whatever LIMIT holds, and every beat is bit for bit the beat of release
+1.1. The limit acts on the four samples of each beat independently and on nothing else:
+``out_valid``, ``out_last``, the beat order, the latency and every other register behave
+as in release 1.1.
+
+.. list-table:: CMD_LIMIT (0x0018, RW)
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - Bits
+     - Name
+     - After reset and every clear
+     - Meaning
+   * - 31
+     - ENABLE
+     - 0
+     - 1 limits every sample of the output stream to -LIMIT to +LIMIT
+   * - 30:15
+     -
+     - 0
+     - reserved, read as zero, writes ignored
+   * - 14:0
+     - LIMIT
+     - 0
+     - magnitude limit, 0 to 32,767
+
+A write is always answered OKAY (unless the ready flag is low or the address is
+unaligned, as for every register) and stores bits 31 and 14:0 of the write data. A read
+returns the register as last written, also while a frame that uses an older value is still
+leaving. ``rst_n`` and the clear after memory BIST set it to 0, and ``presetn`` leaves it
+alone.
+
+.. list-table:: Register examples
+   :header-rows: 1
+
+   * - Write data
+     - Read back
+     - Effect on the next frame
+   * - 0x8000_03E8
+     - 0x8000_03E8
+     - samples limited to -1,000 to +1,000
+   * - 0xFFFF_FFFF
+     - 0x8000_7FFF
+     - only -32768 changes, to -32767
+   * - 0x8000_0000
+     - 0x8000_0000
+     - all-zero commands
+   * - 0x7FFF_8000
+     - 0x0000_0000
+     - no limit
+   * - 0x0001_0064
+     - 0x0000_0064
+     - no limit, LIMIT holds 100
+
+.. list-table:: Sample examples with ENABLE = 1 and LIMIT = 1,000 (0x8000_03E8)
+   :header-rows: 1
+
+   * - Sample in
+     - Sample out
+     - Changed
+   * - 5,000 (0x1388)
+     - 1,000 (0x03E8)
+     - yes
+   * - 1,001 (0x03E9)
+     - 1,000 (0x03E8)
+     - yes
+   * - 1,000 (0x03E8)
+     - 1,000 (0x03E8)
+     - no
+   * - -1,000 (0xFC18)
+     - -1,000 (0xFC18)
+     - no
+   * - -1,001 (0xFC17)
+     - -1,000 (0xFC18)
+     - yes
+   * - -32,768 (0x8000)
+     - -1,000 (0xFC18)
+     - yes
+
+For example, a beat that release 1.1 would send as 0x8000_03E9_FC18_1388 (samples 5,000,
+-1,000, 1,001 and -32,768 in bits 15:0 to 63:48) leaves as 0xFC18_03E8_FC18_03E8, and it
+is a limited beat.
+
+Which frame uses which value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output frame is limited with one value of CMD_LIMIT, ENABLE and LIMIT together, for
+all 1,024 beats. Call F the rising ``clk`` edge after which ``out_valid`` is high with a
+frame's first beat (beat 0). That beat has then left the block, because ``out_data`` holds
+it from edge F until the driver accepts it. The output port copies CMD_LIMIT into a frame
+register of its own at edge F - 1, one ``clk`` cycle before F, and limits the whole frame
+with the copy. A write that reaches CMD_LIMIT at edge F - 2 or earlier therefore applies to
+the frame, and one that reaches it at edge F - 1 or later applies from the next frame.
+``out_ready`` does not move edge F, because ``out_valid`` is always low when the output
+port starts a frame.
+
+A write reaches CMD_LIMIT in the ``clk`` domain during its APB access, at least three
+``clk`` cycles after the setup phase and at least ten ``clk`` cycles before ``pready``
+rises, because of the synchronizers of the handshake (``pclk`` at 25 MHz or slower). At the
+ports this gives the rule:
+
+* A write whose ``pready`` rises before edge F applies to the frame, and to every later
+  frame until the next write.
+* A write whose setup phase is sampled at or after edge F does not apply to the frame. It
+  applies from the next one.
+* A write whose access is in progress at edge F applies either to this frame or from the
+  next one, depending on the ``clk`` edge at which it reached the register. The frame still
+  uses one value for all of its beats.
+
+The rule holds with any ``out_ready`` pattern. In particular, while the driver holds
+``out_ready`` low on beat 0, the beat has already left and been limited, so a write
+answered then applies from the next frame.
+
+As an example, suppose a frame's beat 0 appears at edge F = 1,000 and CMD_LIMIT holds 0.
+A write of 0x8000_03E8 that reaches the register at edge 998 limits this frame to
++-1,000, from beat 0 to beat 1,023. The same write reaching it at edge 999 leaves this
+frame unlimited and limits the next. A second write of 0 during the frame, at edge 1,500,
+is read back at once but does not lift the limit until the next frame.
+
+LIMITED
+~~~~~~~
+
+A beat is limited when the limit changed at least one of its four samples, that is with
+ENABLE 1 in the frame's value and a sample above LIMIT or below -LIMIT. A sample equal to
+LIMIT or -LIMIT is not changed.
+
+* STATUS bit 4 (LIMITED) is set at the rising ``clk`` edge at which a limited beat is
+  accepted (``out_valid`` and ``out_ready`` both high).
+* Any write to CMD_LIMIT clears it at the edge at which it reaches CMD_LIMIT, whatever the
+  data. If a limited beat is accepted at that same edge, the clear wins and the beat does
+  not set LIMITED.
+* ``rst_n`` clears it. The clear after memory BIST and ``presetn`` leave it as it was.
+* Otherwise it stays set. A frame keeps its value after a write, so its later beats can
+  set LIMITED again right after the write has cleared it.
+
+A read of STATUS shows LIMITED as it is at the ``clk`` edge at which the read reaches the
+register file. Once the driver has accepted a frame's last beat, LIMITED therefore shows
+whether any beat of that frame or an earlier one since the last write was limited.
 
 Where requests meet
 -------------------
@@ -379,6 +547,30 @@ Where requests meet
      - Served within 8 ``clk`` cycles, with no effect on the pass.
    * - Counter event in the cycle of a clearing write to SATURATION or FRAMING
      - The clear wins and that cycle's events are not counted.
+   * - CMD_LIMIT write meeting a frame start (its access in progress at edge F, when
+       ``out_valid`` rises with beat 0)
+     - The frame uses the new value if the write reached CMD_LIMIT at edge F - 2 or
+       earlier, else the old one, and uses it for all 1,024 beats. A write answered before
+       edge F always applies to the frame. The next frame uses the new value in either
+       case.
+   * - CMD_LIMIT write during a frame (setup phase at or after edge F)
+     - Answered OKAY and read back at once. The frame keeps its value up to and including
+       the beat with ``out_last``, and the new value applies from the next frame. LIMITED
+       is cleared by the write and set again by any limited beat of the running frame
+       accepted after it.
+   * - CMD_LIMIT write answered while no frame is leaving the output port
+     - Applies to the next frame.
+   * - Limited beat accepted in the cycle of a write to CMD_LIMIT
+     - The clear wins and LIMITED stays 0 after that edge.
+   * - CMD_LIMIT access during ``rst_n``, the clear after it, BIST or the clear after BIST
+     - Refused at once with ``pslverr``, as every access. CMD_LIMIT is 0 after the clear,
+       so the limit is off until it is written again. LIMITED is 0 after ``rst_n`` and
+       unchanged by BIST and its clear.
+   * - CMD_LIMIT write in progress when ``rst_n`` falls or the ready flag falls for BIST
+     - Ended as any access in that case. Whether or not it landed, CMD_LIMIT is 0 after
+       the clear that follows.
+   * - CMD_LIMIT write in progress when ``presetn`` falls
+     - As any access: it lands whole or not at all, and the host reads CMD_LIMIT back.
    * - APB access during ``rst_n`` or the clear after it
      - Refused at once with ``pslverr``. After the clear all gains are zero and
        FRAMES, SATURATION, FRAMING and LATENCY read zero.

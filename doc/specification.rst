@@ -40,7 +40,8 @@ Units
      - combines the request bundles of the clients of IBUF, FA0, FA1, FB0 and FB1
    * - ``u_stream_out``
      - ``wfc_stream_out``
-     - frame-buffer reads, eight-beat reorder buffer, output register, ``out_last``
+     - frame-buffer reads, eight-beat reorder buffer, output register, ``out_last``, and
+       from release 1.2 the command limit and LIMITED
    * - ``u_ctrl``
      - ``wfc_frame_ctrl``
      - frame sequencer, clear and BIST sequencing, status and counters
@@ -52,7 +53,8 @@ Units
      - four-phase request and acknowledge between ``pclk`` and ``clk``, ready flag
    * - ``u_regs``
      - ``wfc_regs``
-     - register file and gain holding register, in the ``clk`` domain
+     - register file and gain holding register, in the ``clk`` domain, and from release
+       1.2 CMD_LIMIT
    * - ``u_mbist``
      - ``wfc_mbist``
      - March C- sequencer for all eleven macros
@@ -512,6 +514,96 @@ After every ``rst_n`` and again on leaving memory BIST, ``u_pred`` writes zero t
 predictor then starts from zero state and zero gains, and the commands stay zero until
 gains are loaded. IBUF, FA and FB are not cleared.
 
+Command limit
+-------------
+
+Release 1.2 adds a limit on the commands that leave the output port, set by the register
+CMD_LIMIT, with a sticky flag in STATUS. The interface description gives its rules at the
+ports. Release 1.1 is the block without it, and its RTL, scripts and routed database stay
+as they are. Release 1.2 is a functional ECO on that database: the RTL change is a patch,
+eco/cmd_limit/rtl.patch, which the ECO applies to a copy of the RTL and synthesizes with
+the frozen scripts, and the ECO then copies the fan-in cones of the new and changed
+registers into the routed block. The change is therefore kept small and close to the
+port, and it leaves every other register's logic as it was.
+
+Limiter
+~~~~~~~
+
+The limiter sits in ``u_stream_out`` right in front of the output register
+``out_data_q``, after the select between the FIFO beat and the skid register. It acts on
+exactly the bits that leave the port, beats that waited in the skid register included.
+For each sample x we form a magnitude m, which is x[14:0] for x >= 0 and ~x[14:0]
+(that is -x - 1) for x < 0. The sample is over the limit when {m, x[15]} > {LIMIT, 0}
+as unsigned 16-bit numbers, which is x > LIMIT for a positive sample and x < -LIMIT for
+a negative one, so each sample needs one 16-bit compare. An over-limit sample is replaced
+by LIMIT or by -LIMIT, which is formed once for all four samples. For x = -32768 and
+LIMIT = 0x7FFF, m = 0x7FFF and {0x7FFF, 1} > {0x7FFF, 0}, so the sample leaves as
+-32767. With ENABLE at 0 the select always takes x, so ``out_data_q`` loads exactly what
+it loads in release 1.1.
+
+A flag beside ``out_data_q``, loaded with it, records whether the beat in the register was
+limited. LIMITED is set when the port accepts a beat with the flag set, and cleared by a
+write to CMD_LIMIT, which wins in the same cycle. Both LIMITED and the flag live in
+``u_stream_out``, next to the handshake that sets them. The write strobe comes from the
+register file's decode, and LIMITED goes back to it for the STATUS read.
+
+Frame register
+~~~~~~~~~~~~~~
+
+CMD_LIMIT sits in ``u_regs`` and can be written at any time. The limiter uses a frame
+register in ``u_stream_out`` instead, so that a frame never sees two values. The frame
+register loads from CMD_LIMIT in every cycle of the output pass until the port takes
+beat 0 of the frame into ``out_data_q``. It is last loaded one cycle before ``out_valid``
+rises (edge F - 1 in the interface description) and then holds until the pass ends.
+Because it loads only while the port is busy, it is clocked from the port's own gated
+clock (``u_stream_out.u_cg``), and synthesis gates its load enable behind that gate. Both
+copies of CMD_LIMIT are ``clk`` registers, so the path from ``u_regs`` in C1 to the frame
+register at the east end of C2 and the south band crosses the block, but it is a full
+cycle from register to register.
+
+CMD_LIMIT has an asynchronous reset and is also zeroed when the frame sequencer starts
+the clear, so it is 0 after ``rst_n`` and after memory BIST. The ready flag is low
+throughout the clear, so no write can meet the zeroing. The frame register has no reset,
+because it is always loaded before beat 0 of a frame.
+
+Registers of the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Register
+     - Bits
+     - Change
+   * - ``u_regs.limit_enable_q``, ``u_regs.limit_q``
+     - 1 + 15
+     - new, CMD_LIMIT
+   * - ``u_stream_out.frame_limit_enable_q``, ``u_stream_out.frame_limit_q``
+     - 1 + 15
+     - new, frame register
+   * - ``u_stream_out.out_limited_q``
+     - 1
+     - new, the beat in ``out_data_q`` was limited
+   * - ``u_stream_out.limited_q``
+     - 1
+     - new, LIMITED
+   * - ``u_stream_out.out_data_q``
+     - 64
+     - changed, limiter in front
+   * - ``u_regs.rsp_rdata_q``, ``u_regs.rsp_error_q``
+     - 16 + 1
+     - changed, CMD_LIMIT and STATUS bit 4 in the read data, 0x0018 no longer refused
+
+The limiter adds a 16-bit compare and a three-way select per sample to the path from the
+FIFO read to ``out_data_q``, which leaves ``out_data`` on a register with its 3.9 ns
+output budget as before. It adds no cycle, so the latency stays 58,629 cycles.
+
+The release 1.1 testbench reads and writes 0x0018 in its ``apb`` run as an unmapped
+address and expects ``pslverr``, so that run fails on release 1.2 by design. Its other runs
+never touch 0x0018 and must pass on release 1.2 unchanged, since with CMD_LIMIT at 0 every
+output beat is the beat of release 1.1.
+
 Resets
 ------
 
@@ -528,7 +620,7 @@ is low the APB slave refuses every access at once.
 ``rst_n`` alone
     The whole ``clk`` domain is reset. The ready flag falls at once, ``in_ready`` and
     ``out_valid`` fall at once, and any frame in the block is lost. The LFSR is reseeded
-    and FRAMES, SATURATION, FRAMING and LATENCY return to zero. After the release the
+    and FRAMES, SATURATION, FRAMING, LATENCY, CMD_LIMIT and LIMITED return to zero. After the release the
     clear runs, and then ``in_ready`` and the ready flag rise. An APB access in progress
     is ended by the ``pclk`` side with ``pslverr`` as soon as it sees the flag low,
     without waiting for the ``clk`` side. The ``clk`` side of the handshake ignores the
