@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported only faults they could show.
 A second review later added six cases, all of which held for the plan as it stood. The
-specification now contains every fix below. Severity is serious where the block would
+command limit of release 1.2 was reviewed in the same way before its RTL was written, and
+its cases are in the third table. The specification now contains every fix below. Severity is serious where the block would
 give wrong commands or hang, and minor where a budget or a corner case was wrong.
 
 Testbench runs are named by their ``+test`` name, model tests by their function in
@@ -166,3 +167,105 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - Mode number and valid bit per word in the holding register. An incomplete
        commit writes nothing and returns ``pslverr``.
      - apb (lone word 3, mixed modes, interleaved records)
+
+.. list-table:: Review of the command limit (release 1.2)
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The frame rule was tied to the APB response, a ``pclk`` event that the ``clk`` side
+       cannot see. A write carried out in ``clk`` five cycles before beat 0 is answered
+       about seven cycles after it, so read literally the frame both must and must not
+       use it. Beat 0 held by ``out_ready`` low while a write is answered, and a write
+       whose answer ``presetn`` drops, had no outcome at all.
+     - serious
+     - The rule is stated in ``clk`` edges. The output port copies CMD_LIMIT into a frame
+       register one edge before ``out_valid`` rises with beat 0 and keeps the copy for
+       all 1,024 beats, however long they stall. At the ports, a write answered before
+       that rise applies to the frame, one whose setup phase follows it applies from the
+       next frame, and for one in between the outcome is free but one value covers the
+       frame. Rows for beat 0, a stall on beat 0 and ``presetn`` are in the table of
+       meeting requests.
+     - Release 1.2 testbench: a write stepped one ``pclk`` cycle at a time from 400 ns
+       before to 400 ns after beat 0, with ``out_ready`` high and then held low for 2,000
+       cycles from beat 0, each frame compared with the model at one value, and
+       ``presetn`` during a CMD_LIMIT write.
+   * - C2
+     - The release 1.1 testbench cannot pass unchanged, because it expects ``pslverr`` at
+       0x0018. Its write of 0xA5A5_5A5A there also turns the limit on, so later frames
+       change as well.
+     - serious
+     - The release 1.2 testbench moves those cases to 0x001C and expects OKAY at 0x0018.
+       Its other runs stay as they are. Bit identity with ENABLE at 0 is shown by
+       equivalence, not by the testbench alone.
+     - The release 1.1 runs on the patched RTL, where all but ``apb`` pass and ``apb``
+       stops at the read of 0x0018. A proof that ``u_stream_out`` with ENABLE held at 0
+       gives the same outputs as release 1.1's, and the ECO's equivalence against release
+       1.1 with CMD_LIMIT and the frame register held at 0.
+   * - C3
+     - LIMITED had no rule for a beat limited and loaded before a write but accepted after
+       it, or for a frame still leaving when the limit is turned off at beat 300, whose
+       last 723 beats set LIMITED again right after the write cleared it.
+     - minor
+     - A beat sets LIMITED when it is accepted, with at least one sample changed. The
+       proposed mask that would ignore beats of the frame still leaving is not added: the
+       change asks that every changed sample sets LIMITED. The interface description
+       instead tells the host to write the same value again once the leaving frame has
+       ended (FRAMES has advanced) to start a clean count.
+     - Release 1.2 testbench: a clipped frame with the limit turned off at beat 300 (LIMITED
+       1 after it, 0 after the second write and the next frame), and a limited beat
+       stalled across a write.
+   * - C4
+     - The edges of the range were open. A compare on the absolute value passes -32768
+       unchanged at LIMIT 0x7FFF, since its 16-bit absolute value is negative, and
+       full-scale commands reach -32768 through the saturating inverse.
+     - minor
+     - The output is min(max(x, -LIMIT), LIMIT) and a sample counts as changed when it
+       differs from x, with examples at LIMIT 0, 100 and 0x7FFF. Only ENABLE 0 turns the
+       limit off. The RTL compares the ones' complement magnitude with the sign below it,
+       which needs no absolute value.
+     - Model check over all 65,536 samples at LIMIT 0, 100 and 0x7FFF, and a testbench
+       frame whose commands include -32768 and 32767 at those limits.
+   * - C5
+     - After BIST, CMD_LIMIT reads 0 while LIMITED may still read 1, and the limit stays off
+       while the host reloads the gains for about 2.3 ms.
+     - minor
+     - LIMITED is kept, as the change asks, and still reports frames sent before BIST. The
+       interface description tells the host to write CMD_LIMIT before the first gain record
+       after ``rst_n`` or BIST, so no frame with non-zero gains leaves unlimited.
+     - Release 1.2 testbench: BIST with LIMITED set, then STATUS and CMD_LIMIT read after
+       the exit.
+   * - C6
+     - The frozen synthesis gives the 16 CMD_LIMIT flops a clock gate of their own with 16
+       loads, over the kit's fanout of 8, and the ECO adds neither gates nor clock
+       buffers.
+     - serious
+     - No new clock gate. CMD_LIMIT and LIMITED are on ``clk`` and hold through AND-OR
+       terms, the frame register is on ``u_stream_out``'s own gate, which is open at every
+       capture edge, and the limited flag joins the synthesis gate of ``out_data_q``.
+     - The patched synthesis has the 66 clock gates of release 1.1 and the new flops on the
+       clocks listed in the specification. Sign-off's fanout and clock slew checks on the
+       ECO's database.
+   * - C7
+     - CMD_LIMIT sits beside the APB slave, so the nearest chain segment may be a ``pclk``
+       one. A ``clk`` flop stitched in front of a lockup latch, with the deeper ``clk``
+       tree, loses a bit in shift.
+     - minor
+     - The 34 new flops are all ``clk`` flops and are stitched only between two ``clk``
+       flops, with the eight chains within one flop of each other.
+     - Shift-mode hold at both corners and the scan shift simulation through every chain
+       on the ECO's netlist.
+   * - C8
+     - A register stage for the compare would move ``out_valid`` by a cycle even with
+       ENABLE at 0 and break the exact latency of 58,629 cycles.
+     - minor
+     - No register stage. The compare and select sit between the sources of the output
+       register and ``out_data_q``.
+     - The release 1.1 ``workload`` run on the patched RTL (58,629 cycles), the release 1.2
+       workload with the limit on, and the ECO's timing of the ``out_data_q`` D pins at the
+       slow corner.

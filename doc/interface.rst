@@ -382,16 +382,18 @@ Command limit
 The mirror driver behind the block needs its commands kept inside a stroke range that
 software sets, so that a diverging prediction cannot drive the mirror to its stops. With
 ENABLE set, each 16-bit two's complement sample x of ``out_data`` leaves the block as
+min(max(x, -LIMIT), LIMIT), that is
 
 * LIMIT if x > LIMIT,
 * -LIMIT if x < -LIMIT,
 * x otherwise.
 
-LIMIT 0 therefore gives all-zero commands. -LIMIT is always representable, so a sample at
-the limit is never wrapped. The only sample that LIMIT 0x7FFF changes is -32768, which
-leaves as -32767 (0x8001), and that beat counts as limited. With ENABLE at 0 every sample
-leaves unchanged, whatever LIMIT holds, and every beat is bit for bit the beat of release
-1.1. The limit acts on the four samples of each beat independently and on nothing else:
+A sample is changed when the value that leaves differs from x. LIMIT 0 therefore gives
+all-zero commands. -LIMIT is always representable, so a sample at the limit is never
+wrapped. LIMIT 0x7FFF still changes one value, -32768, which leaves as -32767 (0x8001), and
+that beat counts as limited. Only ENABLE at 0 turns the limit off. With ENABLE at 0 every
+sample leaves unchanged, whatever LIMIT holds, and every beat is bit for bit the beat of
+release 1.1. The limit acts on the four samples of each beat independently and on nothing else:
 ``out_valid``, ``out_last``, the beat order, the latency and every other register behave
 as in release 1.1.
 
@@ -469,6 +471,46 @@ alone.
      - -1,000 (0xFC18)
      - yes
 
+.. list-table:: Sample examples at the edges, ENABLE = 1
+   :header-rows: 1
+
+   * - LIMIT
+     - Sample in
+     - Sample out
+     - Changed
+   * - 0
+     - 0
+     - 0
+     - no
+   * - 0
+     - -1 (0xFFFF)
+     - 0
+     - yes
+   * - 0
+     - -32,768 (0x8000)
+     - 0
+     - yes
+   * - 100
+     - 100 and -100
+     - unchanged
+     - no
+   * - 100
+     - -101 (0xFF9B)
+     - -100 (0xFF9C)
+     - yes
+   * - 0x7FFF
+     - 32,767 (0x7FFF)
+     - 32,767 (0x7FFF)
+     - no
+   * - 0x7FFF
+     - -32,767 (0x8001)
+     - -32,767 (0x8001)
+     - no
+   * - 0x7FFF
+     - -32,768 (0x8000)
+     - -32,767 (0x8001)
+     - yes
+
 For example, a beat that release 1.1 would send as 0x8000_03E9_FC18_1388 (samples 5,000,
 -1,000, 1,001 and -32,768 in bits 15:0 to 63:48) leaves as 0xFC18_03E8_FC18_03E8, and it
 is a limited beat.
@@ -528,6 +570,21 @@ LIMIT or -LIMIT is not changed.
 A read of STATUS shows LIMITED as it is at the ``clk`` edge at which the read reaches the
 register file. Once the driver has accepted a frame's last beat, LIMITED therefore shows
 whether any beat of that frame or an earlier one since the last write was limited.
+
+Using the limit
+~~~~~~~~~~~~~~~
+
+``rst_n`` and memory BIST end with the clear, which sets CMD_LIMIT to 0 and all gains to
+zero. The commands are zero until gains are loaded, so the host writes CMD_LIMIT before
+the first gain record, and every frame with non-zero gains is then limited. LIMITED is not
+cleared by BIST, so after BIST it still tells whether a frame sent before BIST was limited.
+
+A frame that is leaving when CMD_LIMIT is written keeps its value, and its remaining beats
+set LIMITED again. To learn whether a new value clips, the host writes it, waits until
+FRAMES has advanced (the frame that was leaving has ended), writes the same value again to
+clear LIMITED, and reads LIMITED after the frames that follow. The next frame's first beat
+comes at least about 57,000 cycles (0.55 ms) after the last beat of the frame before, which
+leaves ample time for the second write.
 
 Where requests meet
 -------------------

@@ -520,11 +520,11 @@ Command limit
 Release 1.2 adds a limit on the commands that leave the output port, set by the register
 CMD_LIMIT, with a sticky flag in STATUS. The interface description gives its rules at the
 ports. Release 1.1 is the block without it, and its RTL, scripts and routed database stay
-as they are. Release 1.2 is a functional ECO on that database: the RTL change is a patch,
+as they are. Release 1.2 is a functional ECO on that database. The RTL change is a patch,
 eco/cmd_limit/rtl.patch, which the ECO applies to a copy of the RTL and synthesizes with
 the frozen scripts, and the ECO then copies the fan-in cones of the new and changed
-registers into the routed block. The change is therefore kept small and close to the
-port, and it leaves every other register's logic as it was.
+registers into the routed block. We therefore keep the change close to the port, add no
+clock gate and leave the function of every other register as it was.
 
 Limiter
 ~~~~~~~
@@ -532,14 +532,22 @@ Limiter
 The limiter sits in ``u_stream_out`` right in front of the output register
 ``out_data_q``, after the select between the FIFO beat and the skid register. It acts on
 exactly the bits that leave the port, beats that waited in the skid register included.
-For each sample x we form a magnitude m, which is x[14:0] for x >= 0 and ~x[14:0]
-(that is -x - 1) for x < 0. The sample is over the limit when {m, x[15]} > {LIMIT, 0}
-as unsigned 16-bit numbers, which is x > LIMIT for a positive sample and x < -LIMIT for
-a negative one, so each sample needs one 16-bit compare. An over-limit sample is replaced
-by LIMIT or by -LIMIT, which is formed once for all four samples. For x = -32768 and
-LIMIT = 0x7FFF, m = 0x7FFF and {0x7FFF, 1} > {0x7FFF, 0}, so the sample leaves as
--32767. With ENABLE at 0 the select always takes x, so ``out_data_q`` loads exactly what
-it loads in release 1.1.
+For each sample x we form a key from the magnitude, x[14:0] for x >= 0 and ~x[14:0]
+(that is -x - 1) for x < 0, with the sign below it. The sample is over the limit when
+{key, x[15]} > {LIMIT, 0} as unsigned 16-bit numbers, which is x > LIMIT for a positive
+sample and x < -LIMIT for a negative one. An over-limit sample is replaced by LIMIT or by
+-LIMIT, which is formed once for all four samples. For x = -32768 and LIMIT = 0x7FFF the
+key is 0x7FFF and {0x7FFF, 1} > {0x7FFF, 0}, so the sample leaves as -32767. A compare
+built on the absolute value would get this case wrong, because the absolute value of -32768 does not fit in 16
+bits. With ENABLE at 0 the select always takes x, so ``out_data_q`` loads exactly what it
+loads in release 1.1.
+
+The compare and the negation are written as ripple chains. Synthesis maps the ``>`` and
+``-`` operators to lookahead adders, which for this compare were about 50 cells larger
+across the four samples, and the path from the FIFO entries to ``out_data_q`` has most of
+a cycle to spare. The limiter adds no register stage, so ``out_valid``, ``out_last``,
+LATENCY and the 58,629 cycles of latency do not change, and ``out_data`` still leaves
+``out_data_q`` with its 3.9 ns output budget.
 
 A flag beside ``out_data_q``, loaded with it, records whether the beat in the register was
 limited. LIMITED is set when the port accepts a beat with the flag set, and cleared by a
@@ -554,55 +562,96 @@ CMD_LIMIT sits in ``u_regs`` and can be written at any time. The limiter uses a 
 register in ``u_stream_out`` instead, so that a frame never sees two values. The frame
 register loads from CMD_LIMIT in every cycle of the output pass until the port takes
 beat 0 of the frame into ``out_data_q``. It is last loaded one cycle before ``out_valid``
-rises (edge F - 1 in the interface description) and then holds until the pass ends.
-Because it loads only while the port is busy, it is clocked from the port's own gated
-clock (``u_stream_out.u_cg``), and synthesis gates its load enable behind that gate. Both
-copies of CMD_LIMIT are ``clk`` registers, so the path from ``u_regs`` in C1 to the frame
-register at the east end of C2 and the south band crosses the block, but it is a full
-cycle from register to register.
+rises (edge F - 1 in the interface description) and then holds until the pass ends. We
+load it one edge before beat 0 rather than with beat 0, so that the limiter reads it from
+a register and not across the block from ``u_regs``. The path from ``u_regs`` in C1 to
+the frame register at the east end of C2 and the south band is a full cycle from register
+to register.
 
 CMD_LIMIT has an asynchronous reset and is also zeroed when the frame sequencer starts
 the clear, so it is 0 after ``rst_n`` and after memory BIST. The ready flag is low
-throughout the clear, so no write can meet the zeroing. The frame register has no reset,
-because it is always loaded before beat 0 of a frame.
+throughout the clear, so no write can meet the zeroing. The frame register also has an
+asynchronous reset, although it is always loaded before beat 0 of a frame.
+
+Clocks of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen synthesis script gives every bank of eight or more flops that share a load
+enable a clock gate of its own. The routed block has no room in its clock trees for a new
+gate, and the ECO adds none, so the new registers are written to land on clocks that
+exist:
+
+* CMD_LIMIT and LIMITED are on ``clk``. Their hold is written as AND-OR terms, which
+  synthesis keeps as logic in front of the flops. Written as an enable or as a select, the
+  16 CMD_LIMIT flops got a new synthesis gate.
+* The frame register is on ``u_stream_out``'s own gated clock (``u_cg``, enabled by
+  ``busy_q``), because it only loads while the port is busy. Its hold terms also include
+  ``busy_q``, which is always 1 at an edge of that clock. As a plain select, synthesis
+  turned the hold into an enable after clock gating and rebuilt the flops without their
+  register names.
+* The limited flag of ``out_data_q`` has exactly the load enable of ``out_data_q`` and
+  joins its synthesis gate, which then clocks 65 flops instead of 64.
 
 Registers of the change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 12 50
+   :widths: 36 10 22 32
 
    * - Register
      - Bits
+     - Clock
      - Change
    * - ``u_regs.limit_enable_q``, ``u_regs.limit_q``
      - 1 + 15
+     - ``clk``
      - new, CMD_LIMIT
    * - ``u_stream_out.frame_limit_enable_q``, ``u_stream_out.frame_limit_q``
      - 1 + 15
+     - ``u_stream_out.u_cg``
      - new, frame register
    * - ``u_stream_out.out_limited_q``
      - 1
+     - gate of ``out_data_q``
      - new, the beat in ``out_data_q`` was limited
    * - ``u_stream_out.limited_q``
      - 1
+     - ``clk``
      - new, LIMITED
    * - ``u_stream_out.out_data_q``
      - 64
+     - gate of ``out_data_q``
      - changed, limiter in front
    * - ``u_regs.rsp_rdata_q``, ``u_regs.rsp_error_q``
      - 16 + 1
+     - gate of ``rsp_rdata_q``, ``clk``
      - changed, CMD_LIMIT and STATUS bit 4 in the read data, 0x0018 no longer refused
 
-The limiter adds a 16-bit compare and a three-way select per sample to the path from the
-FIFO read to ``out_data_q``, which leaves ``out_data`` on a register with its 3.9 ns
-output budget as before. It adds no cycle, so the latency stays 58,629 cycles.
+That is 34 new flops, all in the ``clk`` domain. The ECO stitches them into the scan chains
+only between two ``clk`` flops, never next to a lockup latch or a ``pclk`` flop, because
+the ``clk`` tree is much deeper than the ``pclk`` tree and a ``clk`` flop in front of a
+lockup latch would fail shift hold. The eight chains then stay within one flop of each
+other.
 
-The release 1.1 testbench reads and writes 0x0018 in its ``apb`` run as an unmapped
-address and expects ``pslverr``, so that run fails on release 1.2 by design. Its other runs
-never touch 0x0018 and must pass on release 1.2 unchanged, since with CMD_LIMIT at 0 every
-output beat is the beat of release 1.1.
+The D logic of ``out_data_q`` reaches back to every FIFO entry, so its whole fan-in cone
+in the patched synthesis is about 2,600 cells, most of it the FIFO read select that release
+1.1 already has. The new logic itself is the limiter between the release 1.1 D nets of
+``out_data_q`` (the beat that it loads) and the flops. The ECO should cut the copied cone at
+those nets, or at the D nets of ``skid_data_q``, which carry the FIFO beat, rather than
+copy the select again.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With CMD_LIMIT at 0 every output beat is the beat of release 1.1, for every input and gain
+set. The release 1.1 testbench passes on release 1.2 except in its ``apb`` run, which reads
+and writes 0x0018 as an unmapped address, expects ``pslverr``, and by writing 0xA5A5_5A5A
+there also turns the limit on for the frame that follows. The release 1.2 testbench
+therefore moves those cases to 0x001C and expects OKAY at 0x0018. A testbench shows the
+identity only for the inputs it runs, so we also check it by equivalence: ``u_stream_out``
+of release 1.2 with ENABLE held at 0 against release 1.1's, and on the ECO's database with
+CMD_LIMIT and the frame register held at 0 against release 1.1's netlist.
 
 Resets
 ------
