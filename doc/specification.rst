@@ -543,11 +543,13 @@ bits. With ENABLE at 0 the select always takes x, so ``out_data_q`` loads exactl
 loads in release 1.1.
 
 The compare and the negation are written as ripple chains. Synthesis maps the ``>`` and
-``-`` operators to lookahead adders, which for this compare were about 50 cells larger
-across the four samples, and the path from the FIFO entries to ``out_data_q`` has most of
-a cycle to spare. The limiter adds no register stage, so ``out_valid``, ``out_last``,
-LATENCY and the 58,629 cycles of latency do not change, and ``out_data`` still leaves
-``out_data_q`` with its 3.9 ns output budget.
+``-`` operators to lookahead adders, which made the new logic in front of the changed
+registers about 130 cells larger in the patched synthesis, and the path from the FIFO
+entries to ``out_data_q`` has about half a cycle to spare. On the patched synthesis at the
+slow corner, without wires, the ``out_data_q`` D pins arrive at 4.94 ns against 2.14 ns
+in release 1.1, a slack of 4.28 ns. The limiter adds no register stage, so ``out_valid``,
+``out_last``, LATENCY and the 58,629 cycles of latency do not change, and ``out_data``
+still leaves ``out_data_q`` with its 3.9 ns output budget.
 
 A flag beside ``out_data_q``, loaded with it, records whether the beat in the register was
 limited. LIMITED is set when the port accepts a beat with the flag set, and cleared by a
