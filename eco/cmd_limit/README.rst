@@ -24,7 +24,10 @@ not by name. A yosys proof (``equiv_simple`` and ``equiv_induct``, with the cloc
 modelled as open) shows that the patched ``wfc_stream_out`` with ``limit_enable`` at 0
 matches release 1.1's at every output and register, and a SAT proof of the limiter alone
 shows that every sample leaves as min(max(x, -LIMIT), LIMIT) and that the limited flag is
-set exactly when a sample changes. Those proofs ran on scratch copies, and their scripts
-are not kept here. The release 1.1 testbench on the patched RTL passes 11 of its 12 runs,
+set exactly when a sample changes. A bounded check of ``wfc_stream_out`` over 30 cycles
+from reset, in which beat 0 of a frame can leave from cycle 17, found the frame copy equal
+to CMD_LIMIT two cycles before ``out_valid`` rises with beat 0 and unchanged through the
+rest of the frame. These checks ran on scratch copies, and their scripts are not kept
+here. The release 1.1 testbench on the patched RTL passes 11 of its 12 runs,
 and ``apb`` stops, as expected, at its read of 0x0018, which now answers OKAY. Not run:
 the release 1.2 testbench, gate-level simulation, scan, and any timing with wires.
