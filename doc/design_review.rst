@@ -5,8 +5,9 @@ The plan was reviewed against the statement of work by reviewers who had no part
 They worked concrete cases through the plan and reported only faults they could show.
 A second review later added six cases, all of which held for the plan as it stood. The
 command limit of release 1.2 was reviewed in the same way before its RTL was written, and
-its cases are in the third table. The specification now contains every fix below. Severity is serious where the block would
-give wrong commands or hang, and minor where a budget or a corner case was wrong.
+its cases are in the third table. The specification now contains every fix below. Severity
+is serious where the block would give wrong commands or hang, and minor where a budget or a
+corner case was wrong.
 
 Testbench runs are named by their ``+test`` name, model tests by their function in
 ``model/test_model.py``.
