@@ -10,6 +10,7 @@ include model/Makefile.fragment
 -include flow/Makefile.flow
 -include flow/Makefile.backend
 -include signoff/Makefile.own
+-include flow/eco/Makefile.cmd_limit
 
 # Sign-off groups that need only the sources
 bench:

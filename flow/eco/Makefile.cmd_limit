@@ -1,0 +1,117 @@
+# Command limit ECO on release 1.1's routed block, run from the project's root
+# The frozen RTL, scripts and database stay as they are. The patches in eco/cmd_limit/ are
+# applied to a copy of the sources, which is synthesized with the frozen scripts, and the
+# changed registers' cones are copied into a copy of the release database.
+
+CMD_LIMIT_BUILD := build/eco/cmd_limit
+CMD_LIMIT_PATCHES ?= eco/cmd_limit
+CMD_LIMIT_SRC = $(CMD_LIMIT_BUILD)/src
+CMD_LIMIT_SYNTH = $(CMD_LIMIT_BUILD)/synth
+CMD_LIMIT_NETLIST = $(CMD_LIMIT_SYNTH)/islay_wfc.v
+CMD_LIMIT_SCAN = $(CMD_LIMIT_SYNTH)/scan/islay_wfc.v
+CMD_LIMIT_PATCH_FILES = $(foreach part,rtl model tb,$(CMD_LIMIT_PATCHES)/$(part).patch)
+CMD_LIMIT_CPUS ?= 0-7
+CMD_LIMIT_THREADS ?= 8
+
+# Release 1.1's final database as sign-off read it, its parasitics and its scan netlist
+CMD_LIMIT_START ?= $(FINAL_ODB)
+CMD_LIMIT_START_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CMD_LIMIT_FROZEN_SCAN ?= $(FLOW_SCAN)
+
+.PHONY: eco-cmd-limit-src eco-cmd-limit-synth eco-cmd-limit eco-cmd-limit-views
+
+# Patched copy of the sources
+# The patches are applied in order, and a missing one stops the target.
+$(CMD_LIMIT_SRC)/.patched: $(CMD_LIMIT_PATCH_FILES) $(wildcard rtl/* model/* tests/*/* tb/*)
+	for patch in $(CMD_LIMIT_PATCH_FILES); do \
+	  test -f $$patch || { echo "missing patch $$patch"; exit 1; }; \
+	done
+	rm -rf $(CMD_LIMIT_SRC)
+	mkdir -p $(CMD_LIMIT_SRC)
+	cp -r rtl model tests tb $(CMD_LIMIT_SRC)/
+	for patch in $(CMD_LIMIT_PATCH_FILES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(CMD_LIMIT_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-cmd-limit-src: $(CMD_LIMIT_SRC)/.patched
+
+# Synthesis and scan flops of the patched copy, with the frozen scripts
+$(CMD_LIMIT_NETLIST): $(CMD_LIMIT_SRC)/.patched $(FLOW_DIR)/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D)/ SYNTH_FILES="$$(ls $(CMD_LIMIT_SRC)/rtl/*.sv | sort)" SYNTH_LANES= TMPDIR=/tmp \
+	  yosys -c $(FLOW_DIR)/synth.tcl > $(@D)/yosys.log 2>&1 || (tail -20 $(@D)/yosys.log; exit 1)
+	$(FLOW_DIR)/checks/cell_count.py $(@D)/stat.txt | tee $(@D)/cells.txt
+
+$(CMD_LIMIT_SCAN): $(CMD_LIMIT_NETLIST) $(FLOW_DIR)/scripts/scan_replace.tcl
+	mkdir -p $(@D)
+	SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAINS=8 openroad -no_init -no_splash -exit \
+	  $(FLOW_DIR)/scripts/scan_replace.tcl > $(@D)/scan_replace.log 2>&1 || (tail $(@D)/scan_replace.log; exit 1)
+
+eco-cmd-limit-synth: $(CMD_LIMIT_SCAN)
+
+# ECO on a copy of the start database, in an ORFS work folder of its own whose flow variant is
+# named eco, so that the release's view targets can be pointed at it (BE_WORK)
+CMD_LIMIT_WORK = $(CMD_LIMIT_BUILD)/orfs
+CMD_LIMIT_RESULTS = $(CMD_LIMIT_WORK)/results/ihp-sg13g2/islay_wfc/eco
+CMD_LIMIT_LOGS = $(CMD_LIMIT_WORK)/logs/ihp-sg13g2/islay_wfc/eco
+CMD_LIMIT_REPORTS = $(CMD_LIMIT_WORK)/reports/ihp-sg13g2/islay_wfc/eco
+CMD_LIMIT_PLAN = $(CMD_LIMIT_BUILD)/plan
+CMD_LIMIT_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_BUILD)/lib/$(FLOW_SRAM)_slow_1p08V_125C.lib
+CMD_LIMIT_ORFS = taskset -c $(CMD_LIMIT_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(BE_DIR)/backend.mk) WORK_HOME=$(abspath $(CMD_LIMIT_WORK)) \
+  NUM_CORES=$(CMD_LIMIT_THREADS) YOSYS_FLAGS= TMPDIR=/tmp FLOW_VARIANT=eco \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+
+# Registers whose cones changed, and the cells that copy them into the start database
+# The frozen netlist, the start database and its parasitics are the release's own and are
+# never remade here: make flow-final and $(FINAL_ODB) build them.
+CMD_LIMIT_INPUTS = $(CMD_LIMIT_FROZEN_SCAN) $(CMD_LIMIT_START) $(CMD_LIMIT_START_SPEF)
+
+$(CMD_LIMIT_PLAN)/plan.txt: $(CMD_LIMIT_SCAN) flow/eco/cone_patch.py flow/eco/dump_netlist.tcl
+	for input in $(CMD_LIMIT_INPUTS); do \
+	  test -f $$input || { echo "missing $$input of release 1.1"; exit 1; }; \
+	done
+	mkdir -p $(@D)
+	DUMP_ODB=$(CMD_LIMIT_START) DUMP_OUT=$(@D)/start.txt taskset -c $(CMD_LIMIT_CPUS) openroad -no_init -no_splash \
+	  -exit flow/eco/dump_netlist.tcl > $(@D)/dump.log 2>&1 || (tail $(@D)/dump.log; exit 1)
+	python3 flow/eco/cone_patch.py --liberty $(CMD_LIMIT_LIBERTY) --frozen $(CMD_LIMIT_FROZEN_SCAN) \
+	  --patched $(CMD_LIMIT_SCAN) --database $(@D)/start.txt --plan $@.part --report $(@D)/report.txt \
+	  --prefix eco_cmd_limit
+	mv $@.part $@
+
+# Cones copied, placed, stitched, clocked, repaired and routed
+$(CMD_LIMIT_RESULTS)/6_1_fill.odb: $(CMD_LIMIT_PLAN)/plan.txt flow/eco/cmd_limit.tcl $(BE_DIR)/constraints/flow.sdc
+	rm -rf $(CMD_LIMIT_WORK)
+	mkdir -p $(CMD_LIMIT_RESULTS) $(CMD_LIMIT_LOGS) $(CMD_LIMIT_REPORTS)
+	ECO_START=$(abspath $(CMD_LIMIT_START)) ECO_START_SPEF=$(abspath $(CMD_LIMIT_START_SPEF)) \
+	  ECO_PLAN=$(abspath $<) ECO_PREFIX=eco_cmd_limit ECO_REPORTS=$(abspath $(CMD_LIMIT_REPORTS)) \
+	  ECO_WORK=$(abspath $(CMD_LIMIT_RESULTS)) \
+	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit.tcl) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null
+	! grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
+	test -f $@ || { tail -20 $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log; exit 1; }
+
+# Final report and extraction, the verdict on it, and the GDS
+# The stage stops if a port register is more than 0.4 ns from the mean clock arrival.
+$(CMD_LIMIT_RESULTS)/6_final.gds: $(CMD_LIMIT_RESULTS)/6_1_fill.odb flow/eco/cmd_limit_verdict.tcl
+	$(CMD_LIMIT_ORFS) do-6_report > /dev/null
+	cp $(CMD_LIMIT_RESULTS)/6_1_fill.sdc $(CMD_LIMIT_RESULTS)/6_final.sdc
+	$(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit_verdict.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_cmd_limit_verdict > /dev/null
+	verdict=$$(grep -E '^ECO (CLEAN|MISSES):' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log) \
+	  || { echo "the verdict session wrote no verdict"; exit 1; }; \
+	echo "$$verdict"; \
+	case "$$verdict" in *"(over)"*) echo "a port register is over 0.4 ns from the mean clock arrival"; exit 1;; esac
+	$(CMD_LIMIT_ORFS) do-gds > /dev/null
+	test -f $@
+
+# Figures of the ECO against the patched synthesis
+eco-cmd-limit: $(CMD_LIMIT_RESULTS)/6_final.gds
+	grep -E '^(registers|changed pins|cells copied|patched synthesis)' $(CMD_LIMIT_PLAN)/report.txt
+	cat $(CMD_LIMIT_REPORTS)/figures.txt
+	added=$$(awk '$$1 == "cells_added" {print $$2}' $(CMD_LIMIT_REPORTS)/figures.txt); \
+	synth=$$(sed -n 's/^patched synthesis: .*, \([0-9]*\) added$$/\1/p' $(CMD_LIMIT_PLAN)/report.txt); \
+	awk -v added=$$added -v synth=$$synth 'BEGIN { printf "ratio %.2f (%d cells added by the ECO, %d by the patched synthesis, goal 1.5)\n", added / synth, added, synth }'
+	grep -E '^ECO (CLEAN|MISSES):' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log
