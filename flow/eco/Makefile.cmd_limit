@@ -89,9 +89,10 @@ $(CMD_LIMIT_RESULTS)/6_1_fill.odb: $(CMD_LIMIT_PLAN)/plan.txt flow/eco/cmd_limit
 	ECO_START=$(abspath $(CMD_LIMIT_START)) ECO_START_SPEF=$(abspath $(CMD_LIMIT_START_SPEF)) \
 	  ECO_PLAN=$(abspath $<) ECO_PREFIX=eco_cmd_limit ECO_REPORTS=$(abspath $(CMD_LIMIT_REPORTS)) \
 	  ECO_WORK=$(abspath $(CMD_LIMIT_RESULTS)) \
-	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit.tcl) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null
-	! grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
-	test -f $@ || { tail -20 $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log; exit 1; }
+	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit.tcl) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null \
+	  || { grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log; exit 1; }
+	grep -E '^\[INFO FLW-(0994|0997|1001|1003|1005|1006|1007)\]' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
+	test -f $@
 
 # Final report and extraction, the verdict on it, and the GDS
 # The stage stops if a port register is more than 0.4 ns from the mean clock arrival.
@@ -99,7 +100,8 @@ $(CMD_LIMIT_RESULTS)/6_final.gds: $(CMD_LIMIT_RESULTS)/6_1_fill.odb flow/eco/cmd
 	$(CMD_LIMIT_ORFS) do-6_report > /dev/null
 	cp $(CMD_LIMIT_RESULTS)/6_1_fill.sdc $(CMD_LIMIT_RESULTS)/6_final.sdc
 	$(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit_verdict.tcl) \
-	  RUN_LOG_NAME_STEM=6_0_cmd_limit_verdict > /dev/null
+	  RUN_LOG_NAME_STEM=6_0_cmd_limit_verdict > /dev/null \
+	  || { grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log; exit 1; }
 	verdict=$$(grep -E '^ECO (CLEAN|MISSES):' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log) \
 	  || { echo "the verdict session wrote no verdict"; exit 1; }; \
 	echo "$$verdict"; \
@@ -115,3 +117,24 @@ eco-cmd-limit: $(CMD_LIMIT_RESULTS)/6_final.gds
 	synth=$$(sed -n 's/^patched synthesis: .*, \([0-9]*\) added$$/\1/p' $(CMD_LIMIT_PLAN)/report.txt); \
 	awk -v added=$$added -v synth=$$synth 'BEGIN { printf "ratio %.2f (%d cells added by the ECO, %d by the patched synthesis, goal 1.5)\n", added / synth, added, synth }'
 	grep -E '^ECO (CLEAN|MISSES):' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log
+
+# Hand-off views of the ECO's block: the release's view rules, pointed at the ECO's work folder
+# with its GDS taken as made, and the timing models and abstract as flow-views writes them,
+# into build/eco/cmd_limit/be/views. Nothing is copied into views/, which holds release 1.1's.
+CMD_LIMIT_VIEWS = $(CMD_LIMIT_BUILD)/be/views
+CMD_LIMIT_VIEWS_MAKE = $(MAKE) --no-print-directory BE_WORK=$(CMD_LIMIT_WORK) BE_BUILD=$(CMD_LIMIT_BUILD)/be \
+  BE_CPUS=$(CMD_LIMIT_CPUS) -o $(CMD_LIMIT_RESULTS)/6_final.gds
+
+eco-cmd-limit-views: $(CMD_LIMIT_RESULTS)/6_final.gds
+	$(CMD_LIMIT_VIEWS_MAKE) $(CMD_LIMIT_VIEWS)/model.sdc $(VIEWS_MODES:%=$(CMD_LIMIT_VIEWS)/islay_wfc_%.sdc) \
+	  $(BE_CORNERS:%=$(CMD_LIMIT_VIEWS)/islay_wfc_%.spef)
+	cp $(CMD_LIMIT_RESULTS)/6_final.gds $(CMD_LIMIT_VIEWS)/islay_wfc.gds
+	cp $(CMD_LIMIT_RESULTS)/6_final.v $(CMD_LIMIT_VIEWS)/islay_wfc.v
+	cp $(CMD_LIMIT_RESULTS)/6_final.spef $(CMD_LIMIT_VIEWS)/islay_wfc.spef
+	for corner in $(BE_CORNERS) lef; do \
+	  VIEWS_ODB=$(CMD_LIMIT_RESULTS)/6_final.odb VIEWS_SPEF=$(CMD_LIMIT_RESULTS)/6_final.spef \
+	    VIEWS_SDC=$(CMD_LIMIT_VIEWS)/model.sdc VIEWS_DIR=$(CMD_LIMIT_VIEWS) VIEWS_CORNER=$$corner \
+	    taskset -c $(CMD_LIMIT_CPUS) openroad -no_init -no_splash -exit $(BE_DIR)/scripts/views_model.tcl \
+	    > $(CMD_LIMIT_VIEWS)/views_$$corner.log 2>&1 || (tail $(CMD_LIMIT_VIEWS)/views_$$corner.log; exit 1); \
+	done
+	ls -l $(CMD_LIMIT_VIEWS)
