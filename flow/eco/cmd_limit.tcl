@@ -231,13 +231,68 @@ proc ::eco_below {net} {
   }
   return $nets
 }
+# Clock nets of the port registers, and every net above them up to the clock ports. A new
+# load on one of them moves those registers' arrival, which sign-off holds near the mean,
+# so new flops and gates hang elsewhere.
+set port_clock_nets {}
+foreach clock {clk pclk} {
+  dict for {cell pin} [::islay_port_registers $clock] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && ![dict exists $port_clock_nets [$net getName]]} {incr depth} {
+      dict set port_clock_nets [$net getName] 1
+      set driver [::islay_driver $net]
+      if {$driver eq ""} break
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+}
+proc ::eco_free_clock_nets {nets} {
+  return [lmap net $nets { if {[dict exists $::eco_port_clock_nets [$net getName]]} continue; set net }]
+}
+set ::eco_port_clock_nets $port_clock_nets
 set clock_leaves {}
 foreach entry [::islay_tree_of clk] {
   set net [lindex $entry 0]
   if {[::islay_is_leaf $net]} { lappend clock_leaves $net }
 }
+set ::eco_clock_leaves [::eco_free_clock_nets $clock_leaves]
+utl::info FLW 1013 "[dict size $port_clock_nets] clock nets lead to port registers, [llength $::eco_clock_leaves] of [llength $clock_leaves] clk leaves do not"
+
+# Net for a new flop below a clock gate: a net below the gate or one of its copies that
+# reaches no port register and has room, else a new copy of the gate beside the flop, hung
+# in turn on a free leaf or below a copy of the gate above it
+proc ::eco_gate_net {gates inst} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach gate $gates {
+    lappend nets {*}[::eco_free_clock_nets [::eco_below [[$gate findITerm GCLK] getNet]]]
+  }
+  set net [::eco_nearest $nets $inst]
+  if {$net ne "" && [::eco_loads $net] < 8} { return $net }
+  set gate [lindex $gates 0]
+  set parent [::islay_gate_above [[$gate findITerm CLK] getNet]]
+  set copy [odb::dbInst_create $block [$gate getMaster] $::eco_prefix\_gate_copy_[incr ::eco_copies]]
+  foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set net [odb::dbNet_create $block $::eco_prefix\_gate_copy_net_$::eco_copies]
+  [$copy findITerm GCLK] connect $net
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  set ::eco_new([$copy getName]) 1
+  if {$parent eq ""} {
+    [$copy findITerm CLK] connect [::eco_nearest $::eco_clock_leaves $copy]
+  } else {
+    [$copy findITerm CLK] connect [::eco_gate_net [list $parent] $copy]
+  }
+  utl::info FLW 995 "[$copy getName]: copy of [$gate getName] for [$inst getName]"
+  return $net
+}
+set ::eco_prefix $prefix
+set ::eco_copies 0
+
 set tie_masters [dict create tie0 [$db findMaster sg13g2_tielo] tie1 [$db findMaster sg13g2_tiehi]]
-set copies 0
 foreach item $later {
   lassign $item iterm ref
   set inst [$iterm getInst]
@@ -252,29 +307,10 @@ foreach item $later {
     $iterm connect $net
     $tie setLocation {*}[$inst getLocation]
     $tie setPlacementStatus PLACED
-    lappend new_insts $tie
   } elseif {$ref eq "root:clk"} {
-    $iterm connect [::eco_nearest $clock_leaves $inst]
+    $iterm connect [::eco_nearest $::eco_clock_leaves $inst]
   } elseif {[string match gate:* $ref]} {
-    # Below an existing gate with the same enable; a copy of the nearest one where every
-    # net below them is at the fanout limit
-    set gates [lmap name [split [string range $ref 5 end] ,] { $block findInst $name }]
-    set nets {}
-    foreach gate $gates { lappend nets {*}[::eco_below [[$gate findITerm GCLK] getNet]] }
-    set net [::eco_nearest $nets $inst]
-    if {[::eco_loads $net] >= 8} {
-      set nearest [::eco_nearest [lmap gate $gates { [$gate findITerm GCLK] getNet }] $inst]
-      set gate [::islay_driver $nearest]
-      set copy [odb::dbInst_create $block [$gate getMaster] ${prefix}_gate_copy_[incr copies]]
-      foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-      set net [odb::dbNet_create $block ${prefix}_gate_copy_net_$copies]
-      [$copy findITerm GCLK] connect $net
-      $copy setLocation {*}[$inst getLocation]
-      $copy setPlacementStatus PLACED
-      lappend new_insts $copy
-      utl::info FLW 995 "[$copy getName]: copy of [$gate getName] for [$inst getName]"
-    }
-    $iterm connect $net
+    $iterm connect [::eco_gate_net [lmap name [split [string range $ref 5 end] ,] { $block findInst $name }] $inst]
   } else {
     utl::error FLW 996 "unknown reference $ref"
   }
@@ -411,6 +447,17 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   utl::error FLW 1002 "scan chains unbalanced after stitching: $lengths"
 }
 
+# Every cell that was not there at the start is new, repair's too
+proc ::eco_new_insts {start_master} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $start_master [$inst getName]]} {
+      lappend insts $inst
+      set ::eco_new([$inst getName]) 1
+    }
+  }
+  return $insts
+}
 # Legal places for new cells only: every start cell is locked meanwhile
 proc ::eco_legalize {} {
   set locked {}
@@ -426,69 +473,17 @@ proc ::eco_legalize {} {
   return $failed
 }
 
-# Timing repair on the release parasitics, with Steiner estimates on changed nets
-est::set_parasitics_src placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Resized start cells stay where they are. One that no longer fits beside its neighbours,
-# fill aside, gets its old master back and is held, and setup is repaired again by sizing
-# alone, since buffering a held cell's pins stops the repair (ODB-0370).
-set reverted_cells {}
-for {set round 1} {$round <= 3} {incr round} {
-  set resized_cells {}
-  array unset resized_rows
-  array unset row_cells
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [[$inst getMaster] getName] ne [dict get $start_master $name]} {
-      lappend resized_cells $inst
-      set resized_rows([lindex [$inst getLocation] 1]) 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    set y [lindex [$inst getLocation] 1]
-    if {![info exists resized_rows($y)] || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    lappend row_cells($y) [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-  set kept {}
-  set reverted 0
-  foreach inst $resized_cells {
-    set box [$inst getBBox]
-    set fits 1
-    foreach cell $row_cells([lindex [$inst getLocation] 1]) {
-      lassign $cell x0 x1 name
-      if {$name ne [$inst getName] && $x1 > [$box xMin] && $x0 < [$box xMax]} { set fits 0 }
-    }
-    if {$fits} {
-      lappend kept $inst
-    } else {
-      $inst swapMaster [$db findMaster [dict get $start_master [$inst getName]]]
-      $inst setDoNotTouch 1
-      lappend reverted_cells $inst
-      incr reverted
-    }
-  }
-  utl::info FLW 1007 "round $round: [llength $resized_cells] start cells resized by the repair, $reverted of them given their old master back"
-  report_worst_slack -max
-  if {$reverted == 0 || $round == 3} break
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -sequence "sizeup,swap"
-}
-foreach inst $reverted_cells {
-  $inst setDoNotTouch 0
-}
-report_worst_slack -min
-
-# Every cell that was not there at the start is new
-set new_insts {}
+# Fill cells are taken out while the new cells find legal places and the changed nets are
+# routed, as in the release flow, which fills after routing. They are put back under their
+# own names further below wherever no new cell or grown start cell covers them. The new
+# cells are legalized once before the repair, so that it sees their wires, and once after.
+set fills {}
 foreach inst [$block getInsts] {
-  if {![dict exists $start_master [$inst getName]]} {
-    lappend new_insts $inst
-    set ::eco_new([$inst getName]) 1
-  }
+  set master [$inst getMaster]
+  if {![string match sg13g2_fill* [$master getName]]} continue
+  lappend fills [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
+remove_fillers
 # First places off rows, over a macro or a blockage, where the long-wire repair can put its
 # buffers and the mean of the neighbours can fall, are moved to the nearest free row spot,
 # since the detailed placer searches only 100 rows and 500 sites around a cell.
@@ -516,48 +511,125 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend spans [list [$box xMin] [$box xMax] [$box yMin]]
 }
-set moved_off 0
-foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set best ""
-  set best_distance 1e18
-  foreach span $spans {
-    lassign $span x0 x1 row_y
-    set distance [expr {abs($row_y - $y)}]
-    if {$distance >= $best_distance} continue
-    set row_x [expr {min(max($x, $x0), $x1 - $width)}]
-    foreach candidate [list $row_x [expr {$row_x - 5 * $halo}] [expr {$row_x + 5 * $halo}]] {
-      set total [expr {$distance + abs($candidate - $x)}]
-      if {$total >= $best_distance || $candidate < $x0 || $candidate > $x1 - $width} continue
-      if {[::eco_blocked $candidate $row_y $obstacles] || [::eco_blocked [expr {$candidate + $width}] $row_y $obstacles]} continue
-      set best [list $candidate $row_y]
-      set best_distance $total
+proc ::eco_snap {insts obstacles spans} {
+  set halo [ord::microns_to_dbu 2.0]
+  set moved_off 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance 1e18
+    foreach span $spans {
+      lassign $span x0 x1 row_y
+      set distance [expr {abs($row_y - $y)}]
+      if {$distance >= $best_distance} continue
+      set row_x [expr {min(max($x, $x0), $x1 - $width)}]
+      foreach candidate [list $row_x [expr {$row_x - 5 * $halo}] [expr {$row_x + 5 * $halo}]] {
+        set total [expr {$distance + abs($candidate - $x)}]
+        if {$total >= $best_distance || $candidate < $x0 || $candidate > $x1 - $width} continue
+        if {[::eco_blocked $candidate $row_y $obstacles] || [::eco_blocked [expr {$candidate + $width}] $row_y $obstacles]} continue
+        set best [list $candidate $row_y]
+        set best_distance $total
+      }
+    }
+    if {$best ne "" && $best ne [list $x $y]} {
+      $inst setLocation {*}$best
+      incr moved_off
     }
   }
-  if {$best ne "" && $best ne [list $x $y]} {
-    $inst setLocation {*}$best
-    incr moved_off
-  }
+  utl::info FLW 1010 "$moved_off new cells moved onto a row before legalization"
 }
-utl::info FLW 1010 "$moved_off new cells moved onto a row before legalization"
+
+::eco_snap [::eco_new_insts $start_master] $obstacles $spans
+if {[::eco_legalize]} { utl::error FLW 1009 "no legal places for the new cells" }
+
+# Timing repair on the release parasitics, with Steiner estimates on changed nets
+est::set_parasitics_src placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Resized start cells stay where they are. One that no longer fits beside its neighbours,
+# fill aside, gets its old master back and is held, and setup is repaired again around it.
+proc ::eco_fit_resized {start_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set resized_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [[$inst getMaster] getName] ne [dict get $start_master $name]} {
+      lappend resized_cells $inst
+      set rows([lindex [$inst getLocation] 1]) 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set y [lindex [$inst getLocation] 1]
+    if {![info exists rows($y)] || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend row_cells($y) [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set ::eco_kept {}
+  set reverted {}
+  foreach inst $resized_cells {
+    set box [$inst getBBox]
+    set fits 1
+    foreach cell $row_cells([lindex [$inst getLocation] 1]) {
+      lassign $cell x0 x1 name
+      if {$name ne [$inst getName] && $x1 > [$box xMin] && $x0 < [$box xMax]} { set fits 0 }
+    }
+    if {$fits} {
+      lappend ::eco_kept $inst
+    } else {
+      $inst swapMaster [$db findMaster [dict get $start_master [$inst getName]]]
+      $inst setDoNotTouch 1
+      lappend reverted $inst
+    }
+  }
+  utl::info FLW 1007 "[llength $resized_cells] start cells resized, [llength $reverted] of them given their old master back"
+  return $reverted
+}
+
+# Held cells can make a repair stop with ODB-0370 where it would buffer their pins, so each
+# repair runs under catch and the slack is reported after it
+set reverted_cells {}
+for {set round 1} {$round <= 3} {incr round} {
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal} message]} {
+    utl::warn FLW 1014 "setup repair round $round stopped: $message"
+  }
+  set reverted [::eco_fit_resized $start_master]
+  lappend reverted_cells {*}$reverted
+  report_worst_slack -max
+  if {![llength $reverted]} break
+}
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} {
+  utl::warn FLW 1015 "hold repair stopped: $message"
+}
+
+# Hold misses that the repair leaves (RSZ-0064) on scan hops get a delay cell in front of
+# the pin, since a scan hop has the whole shift period to spare
+set delay_count 0
+foreach pin [get_pins -quiet -hierarchical */SCD] {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack >= $::env(ECO_HOLD_MARGIN) || $slack < -1.0} continue
+  set name [get_full_name $pin]
+  incr delay_count
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name ${prefix}_hold_$delay_count -net_name ${prefix}_hold_net_$delay_count
+  utl::info FLW 1016 [format "%s: hold slack %.3f ns, delay cell %s_hold_%d" $name $slack $prefix $delay_count]
+}
+lappend reverted_cells {*}[::eco_fit_resized $start_master]
+set kept $::eco_kept
+foreach inst $reverted_cells {
+  $inst setDoNotTouch 0
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # Global routes from here on follow the changes. The edits and repairs above run ahead of
 # the incremental window, since repair_timing stopped inside it with GRT-0703 on a copied
 # cone, so every net that they changed is marked for the router further below.
 global_route -start_incremental
 
-# Fill cells are taken out while the new cells find legal places and the changed nets are
-# routed, as in the release flow, which fills after routing. They are put back under their
-# own names further below wherever no new cell or grown start cell covers them.
-set fills {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_fill* [$master getName]]} continue
-  lappend fills [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-remove_fillers
-if {[::eco_legalize]} { utl::error FLW 1009 "no legal places for the new cells" }
+::eco_snap [::eco_new_insts $start_master] $obstacles $spans
+if {[::eco_legalize]} { utl::error FLW 1009 "no legal places for the cells of the repair" }
 check_placement -verbose
 
 # No start cell may have moved

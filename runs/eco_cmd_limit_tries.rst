@@ -1,0 +1,118 @@
+Command limit ECO: tries
+========================
+
+The command limit is added to release 1.1's routed block by ``make eco-cmd-limit``
+(flow/eco/). The patched copy of the sources is synthesized with the frozen scripts,
+``cone_patch.py`` proves which registers' cones changed and plans the copy, and
+``cmd_limit.tcl`` copies the cones into a copy of the release database, sweeps the dead
+gates, stitches and clocks the new flops, repairs, places the new cells with every start
+cell locked, and routes the changed nets incrementally. The final report, a verdict on its
+extraction and the GDS follow. Each try ran with ``taskset -c 0-7`` and 8 threads, on the
+RTL patch of the design review and first drafts of the model and testbench patches, which
+change nothing that synthesis reads.
+
+The patched synthesis has 37,981 cells against release 1.1's 36,631 (1,350 more, 1,137
+without ABC buffers), and 34 new flops. Of its 5,701 registers, 81 have a changed next
+state (64 ``u_stream_out.out_data_q``, 16 ``u_regs.rsp_rdata_q``, ``rsp_error_q``), and
+2,585 more cones that ABC built differently were proved equal to release 1.1's. The plan
+copies 699 gates, 34 flops and no clock gate, and takes 197 cone nets from the routed
+block.
+
+Try 1: the antenna repair found no room
+---------------------------------------
+
+The cones, the scan stitching and the repair went as planned::
+
+    [INFO FLW-0994] 733 cells created from the plan, 81 registers rewired
+    [INFO FLW-0997] 108 dead start cells removed
+    [INFO FLW-1001] chain lengths after: 713 713 712 712 713 713 713 712
+    [INFO RSZ-0038] Inserted 159 buffers in 87 nets.
+    [INFO FLW-1007] 25 start cells resized by the repair, 13 of them given their old master back
+    [INFO FLW-1005] 1265 nets changed by the ECO and 2401 nets with extended ends are routed again
+
+The detailed router ended clean after six iterations (9,492, 2,445, 2,361, 110, 3 and 0
+violations), and ``check_antennas`` found 9 nets over the ratio. Their repair then
+stopped with ``DPL-0036 Detailed placement failed`` on the new diodes. The fill cells had
+been put back right after legalization, and they leave no free site anywhere in the core.
+
+Fix: the fill cells stay out from legalization through routing and antenna repair, as in
+the release flow, which fills after routing. They are put back under their own names
+wherever no new cell covers them, and new fill goes only into the gaps that are left.
+The start cells are also locked while the diodes are placed, and the moved check runs
+again after the antenna repair.
+
+Try 2: repair stopped on a held net
+-----------------------------------
+
+To keep the repair off the release's own nets, every net that the ECO had not touched was
+marked dont_touch during repair. ``repair_design`` then stopped at once::
+
+    [ERROR ODB-0372] Attempt to disconnect iterm _48285_/B2 of dont_touch net _24765_
+
+The mark went back out. The repair may buffer start nets within the flow's slew margin.
+
+Try 3: the fill came back twice
+-------------------------------
+
+Routing and antennas were clean: the router ended at 0 violations, 9 nets over the
+antenna ratio got diodes in the first repair round, and the second check found none. The
+restored fill then met ``filler_placement``::
+
+    [INFO FLW-1003] 3271 fill cells give way to 925 new cells
+    [INFO DPL-0001] Placed 886611 filler instances.
+    [WARNING DPL-0005] Overlap check failed (886183).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The detailed placer keeps its picture of the core from the legalization, when no fill was
+there, so it filled the whole core again on top of the fill that had been put back.
+
+Fix: the ECO fills the sites of the cleared fill cells that no new cell took with
+``sg13g2_fill_1`` itself, under names of its own, and no placer command runs after the fill
+is back. After the 25 start cells that the setup repair resized, 13 of which did not fit
+and got their old masters back, setup is repaired again by sizing and pin swaps alone with
+those 13 held, up to three rounds.
+
+Try 4: long wires and a slower port register clock
+--------------------------------------------------
+
+The stage ran through routing, antenna repair, the final report and the verdict, which
+stopped it before the GDS::
+
+    [INFO FLW-1006] ECO figures: 925 cells added, 108 removed, 12 resized, 0 moved, 1265 nets rerouted, 0 antenna nets
+    ECO MISSES: 69 slew, 6 capacitance, 2 fanout misses (electrical over), setup -3.843 ns, hold -0.004 ns, 0 antenna nets (antennas clean), port skew 0.514 ns (over)
+    worst port register offset from the mean: 0.514 ns (u_stream_out.out_data_q[6]_reg at slow)
+
+The worst slews (up to 4.65 ns) sat on new nets of 740 to 1,300 um, such as the one from
+``out_valid_q`` to a gate of the LIMITED logic. The repair had judged the new cells at
+their first places, and the move onto free rows and the legalization came after it, so it
+never saw those wires. The port skew came from the clock: the 16 flops of the frame copy
+were hung below ``u_stream_out.u_cg.u_icg`` and ``out_limited_q`` on the net of
+``synth_clock_gate_58``, which also clock ``out_data_q``, and the new loads delayed them.
+
+Fix: the new cells are legalized before the repair, so that it sees their real wires, and
+again after it. The clock nets of the port registers and every net above them are taken
+out of the choice: a new flop hangs on a leaf or gate net that reaches no port register,
+or else on a new copy of its gate beside it, whose own clock follows the same rule.
+
+Try 5: setup lost to the held start cells
+-----------------------------------------
+
+With the cells legal before the repair, the setup repair saw the real wires of the limiter
+and went from -3.410 ns to -0.012 ns, by sizing 216 cells up, 95 of them start cells. Only
+35 of those fitted beside their neighbours, and with the 60 others given their old masters
+back, the sizing-only rounds ended at -0.456 ns on ``u_stream_out.out_limited_q_reg/D``::
+
+    [INFO FLW-1007] round 1: 95 start cells resized by the repair, 60 of them given their old master back
+    worst slack max -0.70
+    [INFO FLW-1007] round 3: 37 start cells resized by the repair, 0 of them given their old master back
+    worst slack max -0.46
+
+The two new flops behind clock gates got gate copies of their own, as planned
+(``eco_cmd_limit_gate_copy_1`` of ``synth_clock_gate_58``, hung below
+``eco_cmd_limit_gate_copy_2`` of ``u_stream_out.u_cg.u_icg_copy_0``). The try was stopped
+by hand in detailed routing, since its setup could not close.
+
+Fix: the later rounds run the full setup repair, buffering included, with the 60 cells held.
+On a copy of this try's session that took setup from -0.46 ns back to +0.07 ns without a
+stop, and left hold at -0.02 ns, so the hold repair now runs after the setup rounds, and
+a last fit check follows it.
