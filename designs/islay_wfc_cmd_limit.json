@@ -33,18 +33,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
-      "+test=workload",
-      "+test=saturated",
-      "+test=backpressure",
-      "+test=framing",
-      "+test=apb",
-      "+test=reload",
-      "+test=resets +seed=7",
-      "+test=cdc +seed=3",
-      "+test=bist",
-      "+test=edges",
-      "+test=bist_stuck +sram_stuck=u_gn3.u_macro +sram_stuck_bit=5"
+      "+test=smoke +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=workload +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=saturated +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=backpressure +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=framing +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=apb +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=reload +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=resets +seed=7 +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=cdc +seed=3 +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=bist +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=edges +cases=build/eco/cmd_limit/src/tests/cases",
+      "+test=bist_stuck +sram_stuck=u_gn3.u_macro +sram_stuck_bit=5 +cases=build/eco/cmd_limit/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every check that runs on a landing: model, bench, coverage and mutants beside the flow
-# through global placement, then the project's own scan and reset scripts. Run from the root.
+# through global placement, the command limit's bench on its patched copy, then the
+# project's own scan and reset scripts. Run from the root.
 set -uo pipefail
 
 mkdir -p build/check
@@ -17,6 +18,12 @@ record() {
 signoff run signoff/islay_wfc.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/check_function > build/check/function.log 2>&1 &
 function_pid=$!
+
+# The command limit's configuration on the patched copy of the sources
+( make --no-print-directory eco-cmd-limit-src && \
+  signoff run signoff/islay_wfc_cmd_limit.toml --only lock,design,bench -j 3 \
+    --out build/signoff/check_cmd_limit ) > build/check/cmd_limit.log 2>&1 &
+cmd_limit_pid=$!
 
 make --no-print-directory model
 record model $?
@@ -61,6 +68,11 @@ wait $function_pid
 function_status=$?
 cat build/check/function.log
 record "signoff function" $function_status
+
+wait $cmd_limit_pid
+cmd_limit_status=$?
+cat build/check/cmd_limit.log
+record "signoff command limit" $cmd_limit_status
 
 passed=0
 failed=0
