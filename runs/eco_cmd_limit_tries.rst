@@ -116,3 +116,65 @@ Fix: the later rounds run the full setup repair, buffering included, with the 60
 On a copy of this try's session that took setup from -0.46 ns back to +0.07 ns without a
 stop, and left hold at -0.02 ns, so the hold repair now runs after the setup rounds, and
 a last fit check follows it.
+
+Tries 6 and 7: shorts over an SRAM
+----------------------------------
+
+Try 6 closed setup before routing (+0.06 ns at placement estimates), but its hold repair
+left one scan hop at -0.019 ns (``RSZ-0064``). Try 7 ran the same in a build folder of its
+own on cores 8 to 14, with a delay cell in front of each scan pin that the hold repair
+leaves below its margin::
+
+    [INFO FLW-1016] u_regs.limit_q[0]_reg/SCD: hold slack -0.019 ns, delay cell eco_cmd_limit_hold_1
+    worst slack max 0.06
+    worst slack min 0.05
+
+In both, the detailed router stalled. Try 6 went 11,129, 2,699, 2,390, 527, 379 and then
+stayed at 315 violations from the tenth iteration on, 312 of them shorts on Metal4::
+
+    Viol/Layer      Metal4 Metal5
+    Metal Spacing        0      2
+    Short              312      3
+
+Both were stopped by hand. A diagnostic copy routed for three iterations and wrote its
+report: every short lies over ``u_st1.u_macro`` or ``u_fa1.u_macro``, between a signal net
+and VDD or VSS (56 on ``net4388``, the net of ``out_valid_q``, 43 on ``net4264`` of
+``out_ready``, and 30 to 40 each on ``u_stream_out.lower_q[1][38]``, ``pred_fa1_addr[5]``,
+``u_pred.r1_q[28]`` and ``u_pred.ii_high_q[6]``). These nets gained loads on the far side of
+the SRAM column, and the incremental global route took them across it on Metal4, where the
+SRAM's VSS! and VDD! pins run and where it counts no blockage.
+
+Fix: while the ECO routes, Metal4 is blocked over each macro, 15 um in from its edges so
+that the pins along its edge stay free, and the blockages are taken out before the
+database is written.
+
+Try 8: the blockage made it worse
+---------------------------------
+
+With routing obstructions on Metal4 over the macros, the router went from 10,665 to 580
+violations in eight iterations and stalled there, now 554 of them Metal4 shorts. It was
+stopped by hand.
+
+Two changes followed, run side by side as tries 9 and 10. The obstruction was replaced by
+a global-route region adjustment of 1.0 on Metal4 over each macro (again 15 um in from its
+edges), which keeps the ECO's global routes off that layer there without a shape for the
+detailed router to fight. Try 9 also places each new cell at the median of its neighbours
+rather than their mean, so that a cone stays beside the block that it reads most; try 10
+keeps the mean.
+
+Tries 9 to 12: the shorts stay
+------------------------------
+
+Try 9 placed each new cell at the median of its neighbours. The medians fell exactly on
+start cells, many new cells piled onto the same spots, and the legalization spread them, so
+setup ended the repair at -1.10 ns with 88 of 136 resized start cells given back. It was
+stopped by hand before routing, and the placement returned to the mean.
+
+Try 10 (region adjustment, mean) routed exactly as try 7 did, 11,109, 2,689 and 2,381
+violations in the first three iterations and about 315 from the tenth on, 320 Metal4 shorts
+after twenty iterations, so the adjustment did not reach the incremental global route. Try
+12 gave the global route a Metal4 obstruction over each macro and took it out before
+detailed routing, and routed the same again (11,109 in the first iteration, 315 from the
+tenth). Try 11, the same script as try 10 in the default build folder, was stopped for it.
+Try 12 caps the detailed router at 24 iterations, so that the stage ends and its other
+figures can be judged.

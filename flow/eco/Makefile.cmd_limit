@@ -12,6 +12,7 @@ CMD_LIMIT_SCAN = $(CMD_LIMIT_SYNTH)/scan/islay_wfc.v
 CMD_LIMIT_PATCH_FILES = $(foreach part,rtl model tb,$(CMD_LIMIT_PATCHES)/$(part).patch)
 CMD_LIMIT_CPUS ?= 0-7
 CMD_LIMIT_THREADS ?= 8
+CMD_LIMIT_SCRIPT ?= flow/eco/cmd_limit.tcl
 
 # Release 1.1's final database as sign-off read it, its parasitics and its scan netlist
 CMD_LIMIT_START ?= $(FINAL_ODB)
@@ -83,13 +84,13 @@ $(CMD_LIMIT_PLAN)/plan.txt: $(CMD_LIMIT_SCAN) flow/eco/cone_patch.py flow/eco/du
 	mv $@.part $@
 
 # Cones copied, placed, stitched, clocked, repaired and routed
-$(CMD_LIMIT_RESULTS)/6_1_fill.odb: $(CMD_LIMIT_PLAN)/plan.txt flow/eco/cmd_limit.tcl $(BE_DIR)/constraints/flow.sdc
+$(CMD_LIMIT_RESULTS)/6_1_fill.odb: $(CMD_LIMIT_PLAN)/plan.txt $(CMD_LIMIT_SCRIPT) $(BE_DIR)/constraints/flow.sdc
 	rm -rf $(CMD_LIMIT_WORK)
 	mkdir -p $(CMD_LIMIT_RESULTS) $(CMD_LIMIT_LOGS) $(CMD_LIMIT_REPORTS)
 	ECO_START=$(abspath $(CMD_LIMIT_START)) ECO_START_SPEF=$(abspath $(CMD_LIMIT_START_SPEF)) \
 	  ECO_PLAN=$(abspath $<) ECO_PREFIX=eco_cmd_limit ECO_REPORTS=$(abspath $(CMD_LIMIT_REPORTS)) \
 	  ECO_WORK=$(abspath $(CMD_LIMIT_RESULTS)) \
-	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath flow/eco/cmd_limit.tcl) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null \
+	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath $(CMD_LIMIT_SCRIPT)) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null \
 	  || { grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log; exit 1; }
 	grep -E '^\[INFO FLW-(0994|0997|1001|1003|1005|1006|1007)\]' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
 	test -f $@

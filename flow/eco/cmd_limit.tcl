@@ -626,6 +626,20 @@ report_worst_slack -min
 # Global routes from here on follow the changes. The edits and repairs above run ahead of
 # the incremental window, since repair_timing stopped inside it with GRT-0703 on a copied
 # cone, so every net that they changed is marked for the router further below.
+# Metal4 over the macros holds their supply pins, which the incremental global route does
+# not count: nets of the ECO that crossed an SRAM there left over 300 shorts with VDD and
+# VSS that the detailed router could not clear. The global route sees a Metal4 blockage over
+# each macro, 15 um in from its edges to leave the pins at the edge reachable, and the
+# blockages go again before detailed routing, whose own shapes already hold those pins.
+set metal4 [[$db getTech] findLayer Metal4]
+set margin [ord::microns_to_dbu 15.0]
+set macro_blocks {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  lappend macro_blocks [odb::dbObstruction_create $block $metal4 [expr {[$box xMin] + $margin}] \
+    [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+}
 global_route -start_incremental
 
 ::eco_snap [::eco_new_insts $start_master] $obstacles $spans
@@ -681,7 +695,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1005 "$changed nets changed by the ECO and $extended nets with extended ends are routed again"
 global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+foreach obstruction $macro_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 24 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the new wires, two rounds at most, with the start cells locked while the
