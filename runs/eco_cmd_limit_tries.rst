@@ -178,3 +178,79 @@ detailed routing, and routed the same again (11,109 in the first iteration, 315 
 tenth). Try 11, the same script as try 10 in the default build folder, was stopped for it.
 Try 12 caps the detailed router at 24 iterations, so that the stage ends and its other
 figures can be judged.
+
+Try 12 ended its 24 router iterations at 285 violations (265 Metal4 shorts), and the first
+antenna check found 12 nets over the ratio. Another capped routing round for their diodes
+would have ended after the session's time, so it was stopped there. Try 13 runs the same
+stage with 6 router iterations and the antenna repair left out, in build/eco/cmd_limit_b on
+cores 8 to 14, only to give the other checks a finished database.
+
+Before routing, tries 10 to 13 agree: 733 cells from the plan, 108 or 109 dead start cells
+removed, chains of 712 and 713 flops, 37 start cells resized where they fit, one delay cell
+on a scan hop, and setup +0.06 ns and hold +0.05 ns on placement estimates.
+
+Try 13 and its sign-off
+-----------------------
+
+Try 13 ended routing at 351 violations and wrote its database::
+
+    [INFO FLW-1006] ECO figures: 972 cells added, 108 removed, 37 resized, 0 moved, 1434 nets rerouted, 12 antenna nets
+    ECO MISSES: 25 slew, 0 capacitance, 0 fanout misses (electrical over), setup -2.057 ns, hold 0.038 ns, 12 antenna nets (antennas over), port skew 0.464 ns (over)
+    worst port register offset from the mean: 0.464 ns (u_stream_out.limited_q_reg at slow)
+
+The verdict stopped the stage on the port skew, so no GDS was written. The new flop
+``limited_q`` samples ``out_ready`` and so is itself a port register, and it was hung on a
+leaf chosen only for being clear of the other port registers. ``signoff run
+signoff/islay_wfc_cmd_limit.toml --only frozen,equiv,timing,routing,antenna`` on this
+database (with ``-D eco=build/eco/cmd_limit_b`` and its results folder) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figures and cause
+   * - equiv
+     - pass
+     - final netlist equal to the patched synthesis, 6 of 6 items, in 45 s
+   * - frozen
+     - fail
+     - ports, placement, pins, pin order and outline kept, 108 excepted removals; the only
+       failure was an except pattern (``FILLER_*``) that matched no change, since removed
+       fill is not counted, and it is gone from the configuration
+   * - slack
+     - fail
+     - setup -2.057 ns in func and mbist at slow (63 endpoints, ``upper_read_q`` to
+       ``out_data_q[49]``); typical +2.706, fast +3.734, shift +4.288 ns; hold +0.038 ns
+       at fast, +0.078 typical, +0.162 slow, in every mode
+   * - parasitics
+     - fail
+     - 370 of 46,878 nets with no or partial parasitics, the opens that 6 router
+       iterations left
+   * - electrical
+     - fail
+     - 25 pins over the 1 ns slew limit at slow, worst
+       ``u_stream_out.frame_limit_q[12]_reg/SCD`` at 1.817 ns
+   * - antenna
+     - fail
+     - 12 nets, ratios up to 293 (limit 200), not repaired in this try
+   * - clocks, sdc, corners, constrained, exceptions
+     - pass
+     - port skew figure 0.609 ns, within sign-off's limit with macros
+
+The setup miss and the open nets rest on a routing that never closed, so the figures of
+this try are not those of a finished ECO.
+
+What is open
+------------
+
+The shorts over the SRAM column are the one cause left unsolved: neither a region
+adjustment nor an obstruction for the global route moved the ECO's nets off Metal4 over
+the macros, and routing with the obstruction in place made it worse. The next step is to
+route the ECO's long nets on Metal5 alone over the macros (a layer range for those nets, or
+their guides written by script), and to hang a new flop that is itself a port register by
+its latency, as the release's port balancing does. The antenna repair then needs its own
+router round, and setup must be judged again on a clean route. The model and testbench
+patches were drafts throughout, so the bench, gatesim, rtl and the other groups of the
+configuration were not run, and neither was drc or lvs, since no GDS was written.

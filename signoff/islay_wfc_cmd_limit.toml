@@ -18,9 +18,9 @@ start = "build/be/final/islay_wfc.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "the command limit is added as an ECO on release 1.1's routed block, whose pins, outline and cell places stay"
 # Cells that the ECO must remove: the gates of the old cones of out_data_q, rsp_rdata_q and
-# rsp_error_q, with the repair buffers on their nets, and the delay cell of a
-# scan hop that a new flop splits, all left without loads; and the fill cells that give
-# way to the new cells (FILLER_*, as in flow/eco/cmd_limit.tcl)
+# rsp_error_q, with the repair buffers on their nets, and the delay cell of a scan hop that
+# a new flop splits, all left without loads. The fill cells that give way to the new cells
+# are not counted as changes.
 except = [
   "_39487_", "_39489_", "_39490_", "_39516_", "_39519_", "_39521_", "_39527_", "_39529_",
   "_39531_", "_39532_", "_39536_", "_39537_", "_39538_", "_39539_", "_39542_", "_39543_",
@@ -36,7 +36,6 @@ except = [
   "_49032_", "_49033_", "_49034_", "_49035_", "_49036_", "_49037_", "_49038_", "eco_relay_10",
   "eco_relay_67", "fanout5033", "fanout5038", "fanout5480", "fanout5484", "hold12072", "wire13326", "wire4650",
   "wire5072", "wire5073", "wire5074", "wire5075",
-  "FILLER_*",
 ]
 
 # The patched copy's own SRAM model, which can hold one bit of a named macro at 0
