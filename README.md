@@ -93,6 +93,38 @@ The RTL, floorplan, grid and placement scripts are those of release 1.0. The con
 differ only in the patterns of the crossing bundles and the lockup latches, which now match
 registers alone (`a93432c`).
 
+## Release 1.2, in progress
+
+Release 1.2 adds a command limit: the register CMD_LIMIT at 0x0018 clamps every sample on
+`out_data` to a range that software sets, one value per frame, and STATUS bit 4 (LIMITED)
+shows that a sample was changed (doc/interface.rst, Command limit). It is made as a
+functional ECO on release 1.1's routed block, so release 1.1's RTL, scripts and database
+stay exactly as they are, and `make` still builds release 1.1.
+
+- The change was reviewed before its RTL was written, and its eight findings are the third
+  table of doc/design_review.rst.
+- The RTL, model and testbench changes are patches in eco/cmd_limit/, which
+  `make eco-cmd-limit-src` applies to a copy under build/eco/cmd_limit/src. On the patched
+  copy the twelve bench runs pass and eight of them fail on release 1.1's RTL
+  (eco/cmd_limit/TESTS.rst). The release 1.1 bench passes on the patched RTL except its
+  `apb` run, which expects an error at 0x0018, now a register.
+- The ECO stage (flow/eco/, `make eco-cmd-limit`) synthesizes the patched copy with the
+  frozen scripts, proves which register cones changed, copies them into release 1.1's
+  final database, stitches and clocks the new flops, repairs, places and routes
+  incrementally. Its own sign-off configuration is signoff/islay_wfc_cmd_limit.toml, and
+  CI runs its lock, design and bench checks. runs/eco_cmd_limit_tries.rst records every
+  try.
+
+Release 1.2 is not signed off, and no release 1.2 run has been made. The ECO was tried 13
+times on release 1.1's database. In try 13 it added 972 cells and removed 108, 0.72 times
+the 1,350 cells that the patch's synthesis adds (goal 1.5), no start cell moved, and
+sign-off's equivalence check proved the netlist equal to the patched synthesis. No try has
+finished routing: about 300 Metal4 shorts with the SRAM supply pins stay where the ECO's
+nets cross the SRAM column, and the new port register `u_stream_out.limited_q` was hung
+0.464 ns from the mean clock arrival, over the stage's 0.4 ns stop. Those two are the next
+work on the ECO, and the release 1.1 hand-off stays the signed-off one until release 1.2 is
+signed off.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/specification.rst), the interface description
