@@ -15,7 +15,7 @@ from synthesis to GDS, and its sign-off ended `SIGNOFF PASS islay_wfc: 31 passed
 applicable: frozen, levels, record`, with every one of the project's own scripts passing.
 Its outputs are the release commit `b6304c4`, at which `signoff run signoff/islay_wfc.toml
 --release` on the same build ended `SIGNOFF PASS islay_wfc: 32 passed; not applicable:
-frozen, levels`. The pending list is empty.
+frozen, levels`. Its pending list was empty.
 runs/release_1_1.rst is the record of both runs.
 
 RTL freeze is declared at commit `c29e22f`. One RTL change has been made since, in commit
@@ -121,7 +121,8 @@ the 1,350 cells that the patch's synthesis adds (goal 1.5), no start cell moved,
 sign-off's equivalence check proved the netlist equal to the patched synthesis. No try has
 finished routing: about 300 Metal4 shorts with the SRAM supply pins stay where the ECO's
 nets cross the SRAM column, and the new port register `u_stream_out.limited_q` was hung
-0.464 ns from the mean clock arrival, over the stage's 0.4 ns stop. Those two are the next
+0.464 ns from the mean clock arrival, over the stage's 0.4 ns stop. signoff/pending lists
+the configuration's misses on try 13 with their figures. Those two are the next
 work on the ECO, and the release 1.1 hand-off stays the signed-off one until release 1.2 is
 signed off.
 
@@ -142,7 +143,8 @@ rounds that each end with a verdict on a fresh extraction), and current density 
 TopMetal1 pairs). Closed in release 1.1: port skew (0.231 ns at slow against 0.5 ns) and
 utilization (51.55%), both through the clock tree above.
 
-Open: nothing is on the pending list. Seen and left as they are in release 1.1:
+Open in release 1.1: nothing. The rows of signoff/pending now belong to the command limit
+configuration of release 1.2 (below). Seen and left as they are in release 1.1:
 
 - The global route estimate of the port registers' clock arrival differs from the
   extraction by up to 0.213 ns at slow, against an aim of 0.15 ns. The ECO's balancing on
