@@ -144,7 +144,7 @@ TopMetal1 pairs). Closed in release 1.1: port skew (0.231 ns at slow against 0.5
 utilization (51.55%), both through the clock tree above.
 
 Open in release 1.1: nothing. The rows of signoff/pending now belong to the command limit
-configuration of release 1.2 (below). Seen and left as they are in release 1.1:
+configuration of release 1.2 (above). Seen and left as they are in release 1.1:
 
 - The global route estimate of the port registers' clock arrival differs from the
   extraction by up to 0.213 ns at slow, against an aim of 0.15 ns. The ECO's balancing on
