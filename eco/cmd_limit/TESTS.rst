@@ -19,6 +19,13 @@ description, section Command limit, and its table of meeting requests.
        interface description's examples). Frames: ``saturated`` (smoke frame at
        0x8000_7FFF, 41 samples of -32768), ``edges`` (smoke frame at LIMIT 0 and at
        0x5690, clipped tip at 0x7FFF)
+   * - The compare decides at every bit of LIMIT, in every lane: a sample that agrees
+       with LIMIT above bit k, has 0 at bit k and is larger below is not limited
+     - ``edges`` (frame 02 of the ``limit`` case at 0x7F7E, with such samples of both
+       signs in every lane at bits 1 to 6 and 8 to 14, bit 7 from the smoke frame at
+       0x5690, bit 0 from -32,767 in the clipped tip at 0x7FFF with LIMITED 0). Model test
+       ``command_limit_near_misses``. Every limited vector is checked against
+       min(max(x, -LIMIT), LIMIT) of the unlimited one when the bench loads it
    * - ENABLE 0 gives the release 1.1 beats whatever LIMIT holds
      - ``apb`` (``apbmodes`` frame with LIMIT 1), ``saturated`` (frames 0, 2 and 3),
        ``backpressure``. ``smoke``, ``workload``, ``framing``, ``reload``, ``resets``,
@@ -71,7 +78,8 @@ Results
      - Runs
    * - release 1.1 with ``rtl.patch``
      - PASS, 16 of 16
-     - all twelve pass, 23.6 s of simulation
+     - all twelve pass, 23.6 s of simulation. With the frame under 0x7F7E, 20.8 s on a
+       shared machine that gave 25.1 s just before it, and ``edges`` 4.4 s against 4.2 s
    * - release 1.1 without it
      - FAIL, 8 of 16
      - ``smoke``, ``saturated``, ``backpressure``, ``apb``, ``resets``, ``cdc``, ``bist``
@@ -79,7 +87,7 @@ Results
        ``workload``, ``framing``, ``reload`` and ``bist_stuck`` never touch the limit and
        pass.
 
-The model tests pass (17 of 17), and ``model/gen_cases.py`` writes the committed vectors.
+The model tests pass (18 of 18), and ``model/gen_cases.py`` writes the committed vectors.
 Coverage, mutants and the gate-level runs were not run on the patched design.
 
 Not covered
