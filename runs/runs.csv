@@ -41,3 +41,5 @@ release_1_1_routed,4c22800,routed and extracted (corner scale),-0.27,-1.33,-0.06
 release_1_1,4c22800,timing ECO in two rounds and GDS,0.132,0.000,0.052,0,0,3699038
 signoff_release_1_1,4c22800,sign-off inside make signoff,0.132,0.000,0.052,0,0,3699038
 signoff_release_1_1_release,b6304c4,signoff --release on the same build,0.132,0.000,0.052,0,0,3699038
+eco_cmd_limit_try4,b8af07d,command limit ECO: routed; verdict MISSES (69 slew; port skew 0.514 ns),-3.843,,-0.004,,,
+eco_cmd_limit_try13,1eb63e3,command limit ECO: detailed route cut at 6 iterations (370 open nets; 359 Metal4 shorts),-2.057,,0.038,,359,
