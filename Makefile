@@ -11,6 +11,7 @@ include model/Makefile.fragment
 -include flow/Makefile.backend
 -include signoff/Makefile.own
 -include flow/eco/Makefile.cmd_limit
+-include flow/eco/Makefile.cmd_limit_proofs
 
 # Sign-off groups that need only the sources
 bench:
