@@ -205,9 +205,12 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        Its other runs stay as they are. Bit identity with ENABLE at 0 is shown by
        equivalence, not by the testbench alone.
      - The release 1.1 runs on the patched RTL, where all but ``apb`` pass and ``apb``
-       stops at the read of 0x0018. A proof that ``u_stream_out`` with ENABLE held at 0
-       gives the same outputs as release 1.1's, and the ECO's equivalence against release
-       1.1 with CMD_LIMIT and the frame register held at 0.
+       stops at the read of 0x0018. ``make eco-cmd-limit-proofs`` (38 s): ``u_stream_out``
+       with ENABLE tied to 0 matches release 1.1's at every output and register, and the
+       whole patched block at RTL, with requests for 0x0018 cut on both sides, matches
+       release 1.1 at every output and register while CMD_LIMIT and the frame register
+       stay 0. In ``make eco-cmd-limit-proofs-negative`` each proof fails on its own bad
+       change. No equivalence is run on the ECO's netlist or database.
    * - C3
      - LIMITED had no rule for a beat limited and loaded before a write but accepted after
        it, or for a frame still leaving when the limit is turned off at beat 300, whose

@@ -651,9 +651,10 @@ set. The release 1.1 testbench passes on release 1.2 except in its ``apb`` run, 
 and writes 0x0018 as an unmapped address, expects ``pslverr``, and by writing 0xA5A5_5A5A
 there also turns the limit on for the frame that follows. The release 1.2 testbench
 therefore moves those cases to 0x001C and expects OKAY at 0x0018. A testbench shows the
-identity only for the inputs it runs, so we also check it by equivalence: ``u_stream_out``
-of release 1.2 with ENABLE held at 0 against release 1.1's, and on the ECO's database with
-CMD_LIMIT and the frame register held at 0 against release 1.1's netlist.
+identity only for the inputs it runs, so we also check it by equivalence at RTL:
+``u_stream_out`` of release 1.2 with ENABLE held at 0 against release 1.1's, and the whole
+block with requests for 0x0018 left out on both sides against release 1.1's. The ECO's
+database is not compared with release 1.1's netlist.
 
 Resets
 ------
