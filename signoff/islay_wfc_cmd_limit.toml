@@ -38,6 +38,26 @@ except = [
   "wire5072", "wire5073", "wire5074", "wire5075",
 ]
 
+# Size of the ECO against the patch's own synthesis. The frozen synthesis adds 1,196 cells
+# (31,200 against 30,004), counted without ABC's buffers, since the floorplan step removes
+# those (REMOVE_ABC_BUFFERS) and the placed block buffers its nets by repair instead. That
+# is the stricter of the two counts (1,350 with the buffers), and 1.5 times it is 1,794.
+[[goal]]
+figure = "cells_added"
+max = 1794
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
+
 # The patched copy's own SRAM model, which can hold one bit of a named macro at 0
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
