@@ -165,3 +165,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, eight chains and a lockup latch are added after synthesis and placement, and the ECO's new flops join the chains"
+
+# Hand-off views of release 1.2 kept in the repository under views/cmd_limit/, rebuilt by
+# make eco-cmd-limit-release-views from the ECO's database
+[[rebuilt]]
+committed = "views/cmd_limit/islay_wfc.lef"
+built = "build/eco/cmd_limit/be/views/islay_wfc.lef"
+
+[[rebuilt]]
+committed = "views/cmd_limit/islay_wfc_*.lib"
+built = "build/eco/cmd_limit/be/views/islay_wfc_*.lib"
+
+[[rebuilt]]
+committed = "views/cmd_limit/islay_wfc_func.sdc"
+built = "build/eco/cmd_limit/be/views/islay_wfc_func.sdc"
+
+[[rebuilt]]
+committed = "views/cmd_limit/islay_wfc_mbist.sdc"
+built = "build/eco/cmd_limit/be/views/islay_wfc_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/cmd_limit/islay_wfc_shift.sdc"
+built = "build/eco/cmd_limit/be/views/islay_wfc_shift.sdc"

@@ -19,7 +19,7 @@ CMD_LIMIT_START ?= $(FINAL_ODB)
 CMD_LIMIT_START_SPEF ?= $(ECO_RESULTS)/6_final.spef
 CMD_LIMIT_FROZEN_SCAN ?= $(FLOW_SCAN)
 
-.PHONY: eco-cmd-limit-src eco-cmd-limit-synth eco-cmd-limit eco-cmd-limit-views
+.PHONY: eco-cmd-limit-src eco-cmd-limit-synth eco-cmd-limit eco-cmd-limit-views eco-cmd-limit-picture eco-cmd-limit-release-views
 
 # Patched copy of the sources
 # The patches are applied in order, and a missing one stops the target.
@@ -92,7 +92,7 @@ $(CMD_LIMIT_RESULTS)/6_1_fill.odb: $(CMD_LIMIT_PLAN)/plan.txt $(CMD_LIMIT_SCRIPT
 	  ECO_WORK=$(abspath $(CMD_LIMIT_RESULTS)) \
 	  $(CMD_LIMIT_ORFS) run RUN_SCRIPT=$(abspath $(CMD_LIMIT_SCRIPT)) RUN_LOG_NAME_STEM=6_0_cmd_limit > /dev/null \
 	  || { grep -E '^\[ERROR|^Error' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log; exit 1; }
-	grep -E '^\[INFO FLW-(0994|0997|1001|1003|1005|1006|1007)\]' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
+	grep -E '^\[INFO FLW-(0994|0997|1001|1003|1005|1006|1007|1017|1021|1023|1024|1025|1026|1029|1030)\]' $(CMD_LIMIT_LOGS)/6_0_cmd_limit.log
 	test -f $@
 
 # Final report and extraction, the verdict on it, and the GDS
@@ -119,6 +119,12 @@ eco-cmd-limit: $(CMD_LIMIT_RESULTS)/6_final.gds
 	awk -v added=$$added -v synth=$$synth 'BEGIN { printf "ratio %.2f (%d cells added by the ECO, %d by the patched synthesis, goal 1.5)\n", added / synth, added, synth }'
 	grep -E '^ECO (CLEAN|MISSES):' $(CMD_LIMIT_LOGS)/6_0_cmd_limit_verdict.log
 
+# Picture of the new cells by home, with the relays of the crossing nets (runs/ keeps a copy)
+eco-cmd-limit-picture: $(CMD_LIMIT_RESULTS)/6_1_fill.odb flow/eco/new_cells_picture.py
+	taskset -c $(CMD_LIMIT_CPUS) klayout -zz -r flow/eco/new_cells_picture.py \
+	  -rd facts=$(CMD_LIMIT_REPORTS)/new_cells.json -rd png_file=$(CMD_LIMIT_REPORTS)/new_cells.png
+	cat $(CMD_LIMIT_REPORTS)/crossing.txt
+
 # Hand-off views of the ECO's block: the release's view rules, pointed at the ECO's work folder
 # with its GDS taken as made, and the timing models and abstract as flow-views writes them,
 # into build/eco/cmd_limit/be/views. Nothing is copied into views/, which holds release 1.1's.
@@ -138,4 +144,27 @@ eco-cmd-limit-views: $(CMD_LIMIT_RESULTS)/6_final.gds
 	    taskset -c $(CMD_LIMIT_CPUS) openroad -no_init -no_splash -exit $(BE_DIR)/scripts/views_model.tcl \
 	    > $(CMD_LIMIT_VIEWS)/views_$$corner.log 2>&1 || (tail $(CMD_LIMIT_VIEWS)/views_$$corner.log; exit 1); \
 	done
+	taskset -c $(CMD_LIMIT_CPUS) klayout -zz -r $(BE_DIR)/scripts/views_picture.py \
+	  -rd gds_file=$(CMD_LIMIT_VIEWS)/islay_wfc.gds -rd png_file=$(CMD_LIMIT_VIEWS)/routed.png
 	ls -l $(CMD_LIMIT_VIEWS)
+
+# Release 1.2's committed views and pictures, from the ECO's build (make signoff runs this)
+eco-cmd-limit-release-views: eco-cmd-limit-views eco-cmd-limit-picture
+	mkdir -p views/cmd_limit
+	cp $(CMD_LIMIT_VIEWS)/islay_wfc.lef $(CMD_LIMIT_VIEWS)/islay_wfc_slow.lib $(CMD_LIMIT_VIEWS)/islay_wfc_fast.lib \
+	  $(VIEWS_MODES:%=$(CMD_LIMIT_VIEWS)/islay_wfc_%.sdc) views/cmd_limit/
+	cp $(CMD_LIMIT_VIEWS)/routed.png runs/routed_cmd_limit.png
+	cp $(CMD_LIMIT_REPORTS)/new_cells.png runs/eco_cmd_limit_cells.png
+
+# Release 1.2: the ECO on release 1.1's final database, its sign-off and the own scripts on
+# its layout, after release 1.1's own (make signoff runs both)
+CMD_LIMIT_OWN = OWN_BUILD=build/own/cmd_limit OWN_SYNTH_NETLIST=$(CMD_LIMIT_NETLIST) \
+  OWN_FINAL_ODB=$(CMD_LIMIT_RESULTS)/6_final.odb OWN_LAYOUT=$(CMD_LIMIT_RESULTS)/6_final.odb \
+  OWN_IR_DIR=build/signoff/islay_wfc-cmd_limit/ir
+.PHONY: signoff-cmd-limit
+signoff-cmd-limit:
+	$(MAKE) eco-cmd-limit eco-cmd-limit-release-views
+	signoff run signoff/islay_wfc_cmd_limit.toml --record; status=$$?; \
+	  $(MAKE) own-checks $(CMD_LIMIT_OWN) || status=1; \
+	  $(MAKE) handoff-reports $(CMD_LIMIT_OWN) HANDOFF_REPORTS=$(CMD_LIMIT_VIEWS)/reports || status=1; \
+	  exit $$status
