@@ -21,9 +21,11 @@ different set of the ``u_fft.hold_q[3]`` bits that it finds redundant (it keeps 
 21, 28 and 30 in place of 5, 11, 13, 17 and 23), and names ``u_stream_out.lower_read_q[1]``,
 which release 1.1's netlist leaves unnamed, so the ECO must pair those flops by function,
 not by name. The release 1.1 testbench on the patched RTL passes 11 of its 12 runs,
-and ``apb`` stops, as expected, at its read of 0x0018, which now answers OKAY. Not run:
-the release 1.2 testbench, gate-level simulation, scan, any timing with wires, and an
-equivalence of the ECO's netlist or database against release 1.1.
+and ``apb`` stops, as expected, at its read of 0x0018, which now answers OKAY. The release 1.2
+testbench, its coverage and its mutants are reported in TESTS.rst. No gate-level
+simulation of the patched synthesis was run, and no equivalence of the ECO's database
+against release 1.1 below RTL (the proofs below are at RTL; sign-off's equiv check
+compares the ECO's final netlist with the patched synthesis).
 
 Proofs
 ------

@@ -88,7 +88,15 @@ Results
        pass.
 
 The model tests pass (18 of 18), and ``model/gen_cases.py`` writes the committed vectors.
-Coverage, mutants and the gate-level runs were not run on the patched design.
+``signoff run signoff/islay_wfc_cmd_limit.toml --only lock,design,bench,coverage,mutants``
+at ``ed0f223`` (the patches as at ``0ac5151``) passed: the bench 16 of 16 and coverage
+passed, and the mutants drawn over all modules were caught at 90% (27 of 30, with 4 taken
+as equivalent and 1 set aside), and 18 of the 20 in control logic. Mutant 6, the
+limiter's compare with ``~(key[i]^bound[i])`` stuck at 1 in ``wfc_stream_out``, which
+survived the earlier draw, is now caught by ``edges``. The five survivors, 9, 12, 26
+(``u_fft.capture_index_q`` without reset), 102 and 104, are mutants of release 1.1's
+logic and stand in the table of mutants that the ports cannot show in tb/README.rst.
+Gate-level runs were not run on the patched design.
 
 Not covered
 -----------
