@@ -242,6 +242,85 @@ database (with ``-D eco=build/eco/cmd_limit_b`` and its results folder) gave:
 The setup miss and the open nets rest on a routing that never closed, so the figures of
 this try are not those of a finished ECO.
 
+Before try 14: where the guides went
+------------------------------------
+
+Try 13's database was read for the nets that shorted most. ``out_ready``'s net (net4264)
+had three guides, all beside its driver at (1,284, 244) um, while its new load, the
+LIMITED gate's B pin, sat at (1,129, 1,393) um, across the FA and ST macro rows.
+``out_valid``'s net (net4388) was the same. The detailed router therefore drew those nets
+across the SRAMs on Metal4 with no guide there, which no global-route setting could move.
+
+On release 1.1's final database, ``global_route -start_incremental`` took 3 s and
+``-end_incremental`` 0 s and left every guide as it was, and a plain ``global_route``
+printed ``Routed nets: 0``. This OpenROAD build's global router skips every net that has a
+wire. The incremental window of tries 1 to 13 so rerouted nothing, and the region
+adjustment of try 10 and the obstruction of try 12 never reached a guide. With the net's
+wire destroyed first, a plain ``global_route`` gave it guides through the gap between
+``u_fa0`` and ``u_fa1``, and kept the guides of every other net (387,830 before, 387,870
+after).
+
+Try 13 also shows why nets far from the change shorted. Its scan stitching put new flops
+into far chains (``limit_q[0]`` after ``u_st1.dout_q[20]``, ``frame_limit_q[12]`` after
+``u_pred.ii_high_q[6]``, ``frame_limit_q[11]`` after ``u_pred.r1_q[28]``), so those
+registers' scan nets were rerouted across the die.
+
+The ECO stage was rewritten from these findings (``024ffb0``):
+
+* Each new cell has a home, the module whose registers it feeds (``u_regs`` or
+  ``u_stream_out``). A gate that feeds both is the write decode and stays in ``u_regs``.
+  A new cell starts at the mean of its same-home neighbours on nets of at most 16 pins,
+  and a cell with none at the mean of its home's registers. Only 18 nets cross between
+  the homes: ``limit_write``, ``limit_enable``, ``limit_value[14:0]`` and ``limited``.
+  Each is relayed by ``sg13g2_buf_8`` cells in the channel between ``u_fa1`` and
+  ``u_fb0`` at x = 1,711 um (60 um above ST1's top, at its middle and 50 um below FA1),
+  with one more relay at the midpoint of any leg over 600 um.
+* Every new clock pin is hung by clock arrival. A gate copy goes on its original gate's
+  leaf, an ungated flop on the leaf nearest its registers' mean arrival, and the new port
+  register ``limited_q``, found as a register that samples ``out_ready``, on the leaf
+  nearest the mean of the other port registers. A balancing pass on the placed estimate
+  then moves a new flop whose arrival is off its gate's registers.
+* The new flops join the chains by a min-cost assignment (successive shortest paths) of
+  flops to nearby hops, with each chain ending within one flop of the others.
+* The slew and capacitance repair runs only on the patch's nets. Setup and hold repair
+  run with every start cell outside the patch's fan-in cones held, setup with
+  ``-skip_buffering`` and ``-skip_buffer_removal``.
+* The wires of the patch's nets and of the nets that the repair changed are destroyed,
+  and a plain ``global_route`` routes them. The stage writes every rerouted net's guides
+  and stops if any guide below Metal5 lies inside a macro (10 um in from its edges).
+  ``ECO_STOP_AT=guides`` stops it there, to judge a try at its guides.
+* Wires whose turns lead into extended points, on which the detailed router stops with
+  DRT-1010, are mended in place (``9de5032``). On release 1.1's final database 2,405 nets
+  have extended points, all two-point paths without a turn, so none needs it. With wires
+  joined into turns on purpose (556 nets, 709 turns) the detailed router gave 34 DRT-1010
+  errors, and after the mend none, with every net's geometry and the extracted SPEF
+  unchanged. In the tries below the mend found 0 of 45,519 nets to mend, so no unchanged
+  net's wire was touched.
+
+Tries 14 to 16: judged at the guides
+------------------------------------
+
+Each ran to the guides (``ECO_STOP_AT=guides``) on release 1.1's database.
+
+* Try 14 held every start cell except those on the patch's nets: setup -2.46 ns after
+  repair on placement estimates, behind a string of over 30 rebuffer cells, and
+  ``out_limited_q`` clocked 1.6 ns early through its gate copy.
+* Try 15 freed the start cells in the patch's fan-in cones: setup -1.05 ns.
+* Try 16 added the hanging by arrival and setup repair without buffering: setup -0.15 ns
+  and hold +0.05 ns after repair on placement estimates. It rerouted 1,322 nets (1,142 of
+  the patch and 180 that the repair changed, none for an extended end), and no guide below
+  Metal5 lay inside a macro.
+
+Try 17: the first clean route
+-----------------------------
+
+Try 17 ran the stage of try 16 to the end. The detailed router went 4,630, 1,817,
+1,754 ... 127, 13, 12 and 0 violations, the antenna check after its round found 0 nets,
+and the fill gave 3,786 fill cells' sites to 944 new cells and 319 new fill cells. The
+stage then stopped in the report of the crossing nets' lengths, before it had written the
+database, because this build returns a wire's length to Tcl as a pointer.
+The database is now written first, and the lengths are summed from the wire's segments.
+
 What is open
 ------------
 
