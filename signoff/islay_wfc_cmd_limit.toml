@@ -18,7 +18,7 @@ start = "build/be/final/islay_wfc.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "the command limit is added as an ECO on release 1.1's routed block, whose pins, outline and cell places stay"
 # Cells that the ECO must remove: the gates of the old cones of out_data_q, rsp_rdata_q and
-# rsp_error_q, with the repair buffers on their nets, and the delay cell of a scan hop that
+# rsp_error_q, with the repair buffers on their nets, and the buffer of a scan hop that
 # a new flop splits, all left without loads. The fill cells that give way to the new cells
 # are not counted as changes.
 except = [
@@ -34,7 +34,7 @@ except = [
   "_39929_", "_39930_", "_39956_", "_48357_", "_48358_", "_48359_", "_48360_", "_48361_",
   "_48362_", "_49023_", "_49024_", "_49027_", "_49028_", "_49029_", "_49030_", "_49031_",
   "_49032_", "_49033_", "_49034_", "_49035_", "_49036_", "_49037_", "_49038_", "eco_relay_10",
-  "eco_relay_67", "fanout5033", "fanout5038", "fanout5480", "fanout5484", "hold12072", "wire13326", "wire4650",
+  "eco_relay_67", "fanout5033", "fanout5038", "fanout5476", "fanout5480", "fanout5484", "wire13326", "wire4650",
   "wire5072", "wire5073", "wire5074", "wire5075",
 ]
 
