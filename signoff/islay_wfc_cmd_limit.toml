@@ -83,7 +83,7 @@ name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
@@ -118,7 +118,7 @@ reason = "the kit's SRAM Liberty sets max_capacitance 6.4e-14 pF on A_DOUT, belo
 [[fault]]
 patch = "tests/faults/stuck_sram_bit.patch"
 build = "make eco-cmd-limit-src"
-fails = "bench:run/test=bist"
+fails = "bench:run/test=bist,cases=cases"
 
 [[allow]]
 what = "latch"
