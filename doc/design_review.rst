@@ -272,4 +272,6 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        register and ``out_data_q``.
      - The release 1.1 ``workload`` run on the patched RTL (58,629 cycles), the release 1.2
        workload with the limit on, and the ECO's timing of the ``out_data_q`` D pins at the
-       slow corner.
+       slow corner, which misses by 3.29 ns on the routed block (try 18 of the ECO) and
+       is open. Without a register stage the compare must leave the late read select's
+       path.

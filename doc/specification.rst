@@ -547,7 +547,11 @@ The compare and the negation are written as ripple chains. Synthesis maps the ``
 registers about 130 cells larger in the patched synthesis, and the path from the FIFO
 entries to ``out_data_q`` has about half a cycle to spare. On the patched synthesis at the
 slow corner, without wires, the ``out_data_q`` D pins arrive at 4.94 ns against 2.14 ns
-in release 1.1, a slack of 4.28 ns. The limiter adds no register stage, so ``out_valid``,
+in release 1.1, a slack of 4.28 ns. That estimate does not hold on the routed block. There
+the read select reaches the FIFO's output mux 6.1 ns after the clock edge, release 1.1
+leaves the ``out_data_q`` D pins 2.91 ns to spare, and the ECO's limiter takes 6.3 ns, so
+the path misses setup by 3.29 ns (runs/eco_cmd_limit_tries.rst, try 18). The limiter must
+be rebuilt for this path before release 1.2 can be signed off. The limiter adds no register stage, so ``out_valid``,
 ``out_last``, LATENCY and the 58,629 cycles of latency do not change, and ``out_data``
 still leaves ``out_data_q`` with its 3.9 ns output budget.
 

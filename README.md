@@ -115,16 +115,24 @@ stay exactly as they are, and `make` still builds release 1.1.
   CI runs its lock, design and bench checks. runs/eco_cmd_limit_tries.rst records every
   try.
 
-Release 1.2 is not signed off, and no release 1.2 run has been made. The ECO was tried 13
-times on release 1.1's database. In try 13 it added 972 cells and removed 108, 0.72 times
-the 1,350 cells that the patch's synthesis adds (goal 1.5), no start cell moved, and
-sign-off's equivalence check proved the netlist equal to the patched synthesis. No try has
-finished routing: about 300 Metal4 shorts with the SRAM supply pins stay where the ECO's
-nets cross the SRAM column, and the new port register `u_stream_out.limited_q` was hung
-0.464 ns from the mean clock arrival, over the stage's 0.4 ns stop. signoff/pending lists
-the configuration's misses on try 13 with their figures. Those two are the next
-work on the ECO, and the release 1.1 hand-off stays the signed-off one until release 1.2 is
-signed off.
+Release 1.2 is not signed off, and no release 1.2 run has been made; the release 1.1
+hand-off stays the signed-off one. The ECO has been tried 21 times on release 1.1's
+database (runs/eco_cmd_limit_tries.rst). Since try 17 it routes clean: each new cell sits
+with its own module (runs/eco_cmd_limit_cells.png), only 18 nets cross between
+`u_regs` and `u_stream_out`, relayed through the channel at x = 1,711 um, no guide of a
+rerouted net crosses a macro below Metal5, and only the patch's 1,142 nets and 180 nets
+that the repair changed are rerouted. In try 20 (commit `eba141f`, run on a release 1.1
+database rebuilt from a clean checkout) the ECO added 944 cells and removed 108 (goal at
+most 1,794), resized 27, moved none, and the eight chains end at 712 and 713 flops, with
+the new port register `limited_q` 0.270 ns from the mean (stop at 0.4 ns).
+SIGNOFF_T20_README
+
+Two items stay open in signoff/pending, both on the output path. Setup misses by
+3.289 ns at slow in func and mbist (`upper_read_q[1]` to `out_data_q[19]`): on the routed
+block the limiter has about 3 ns behind the FIFO's late read select and takes 6.3 ns.
+14 pins miss the 1 ns slew limit at slow (worst 1.771 ns). Two restructured compares
+(tries 19 and 21) did not help; the next step is an RTL change made for an ECO on this
+block, with its own review.
 
 ## What is closed and what is open
 
