@@ -417,7 +417,28 @@ Try 20 is try 18 with fill in the sites of the removed start cells that no new c
 
     [INFO FLW-1011] 901 new fill cells in the sites left free, 582 of them where removed start cells stood
 
-Routing and the other figures repeat try 18 exactly. SIGNOFF_T20
+Routing and the other figures repeat try 18 exactly. With the pending list holding only
+slack and electrical, ``signoff run signoff/islay_wfc_cmd_limit.toml --record`` on this
+database ended::
+
+    SIGNOFF OPEN islay_wfc-cmd_limit (not signed off): 30 passed; open: slack, electrical; not applicable: levels, record
+
+drc passed (590 rules, 0 markers), and so did faults (the stuck GN3 bit fails
+``test=bist,cases=cases``), power (36.99 mW in the workload run), ir (0.29% on VDD and
+0.31% on VSS), routing (0 opens, shorts or rule violations on 46,843 nets), antenna,
+lvs, equiv (5,696 registers and 103 outputs equal to the patched synthesis), frozen
+(108 excepted removals) and goals. Hold is +0.044 ns.
+
+The project's own scripts on try 20's layout (``make own-checks`` with the ECO's files):
+scan shift passes through all eight chains (712 and 713 flops), reset passes on the
+patched synthesis and on the final netlist, utilization is 51.72% (target 52% within 0.5
+points) and current density 37.2% of the DC limit at 1.25 times the workload (a VDD Metal1
+followpin at (2,595, 627) um). The scan shift self-test missed one of its four cases on
+this netlist. With scan enable tied low at the middle flop of chain 3, the check failed,
+but it reported ``chain 3 shifts in 691 cycles, with 712 flops`` where the test expects
+``chain 3 does not shift``, so ``own-tests`` fails. The current density check first ran
+beside the sign-off run, which empties the IR folder it reads, and failed for the missing
+file. It passed when run again alone.
 
 Try 21: flags formed before the read mux
 ----------------------------------------

@@ -43,3 +43,7 @@ signoff_release_1_1,4c22800,sign-off inside make signoff,0.132,0.000,0.052,0,0,3
 signoff_release_1_1_release,b6304c4,signoff --release on the same build,0.132,0.000,0.052,0,0,3699038
 eco_cmd_limit_try4,b8af07d,command limit ECO: routed; verdict MISSES (69 slew; port skew 0.514 ns),-3.843,,-0.004,,,
 eco_cmd_limit_try13,1eb63e3,command limit ECO: detailed route cut at 6 iterations (370 open nets; 359 Metal4 shorts),-2.057,,0.038,,359,
+eco_cmd_limit_try18,024ffb0,command limit ECO: routed clean; sign-off setup and slew open; drc 3 NW.b,-3.289,-154.3,0.044,,3,3710952
+eco_cmd_limit_try19,uncommitted,command limit ECO with the compare as an operator: routed; verdict setup -4.573 ns and 22 slew misses; dropped,-4.573,,0.050,,,
+eco_cmd_limit_try20,eba141f,command limit ECO: routed clean; signoff --record OPEN (slack and electrical),-3.289,-154.3,0.044,,0,3710952
+eco_cmd_limit_try21,uncommitted,command limit ECO with flags before the read mux: stopped at the plan (FIFO resynthesized),,,,,,

@@ -115,7 +115,7 @@ stay exactly as they are, and `make` still builds release 1.1.
   CI runs its lock, design and bench checks. runs/eco_cmd_limit_tries.rst records every
   try.
 
-Release 1.2 is not signed off, and no release 1.2 run has been made; the release 1.1
+Release 1.2 is not signed off, and no release 1.2 run has been made. The release 1.1
 hand-off stays the signed-off one. The ECO has been tried 21 times on release 1.1's
 database (runs/eco_cmd_limit_tries.rst). Since try 17 it routes clean: each new cell sits
 with its own module (runs/eco_cmd_limit_cells.png), only 18 nets cross between
@@ -125,13 +125,18 @@ that the repair changed are rerouted. In try 20 (commit `eba141f`, run on a rele
 database rebuilt from a clean checkout) the ECO added 944 cells and removed 108 (goal at
 most 1,794), resized 27, moved none, and the eight chains end at 712 and 713 flops, with
 the new port register `limited_q` 0.270 ns from the mean (stop at 0.4 ns).
-SIGNOFF_T20_README
+`signoff run signoff/islay_wfc_cmd_limit.toml --record` on try 20 ended `SIGNOFF OPEN
+islay_wfc-cmd_limit (not signed off): 30 passed; open: slack, electrical`. Routing, drc,
+lvs, antennas, equivalence with the patched synthesis, the frozen check, IR drop (0.31%)
+and the stuck-bit fault all pass, hold is +0.044 ns, and the own scripts give 51.72%
+utilization and 37.2% current density. The scan shift self-test misses one case on the
+ECO's netlist (the check fails, but with other words than the test expects).
 
 Two items stay open in signoff/pending, both on the output path. Setup misses by
 3.289 ns at slow in func and mbist (`upper_read_q[1]` to `out_data_q[19]`): on the routed
 block the limiter has about 3 ns behind the FIFO's late read select and takes 6.3 ns.
 14 pins miss the 1 ns slew limit at slow (worst 1.771 ns). Two restructured compares
-(tries 19 and 21) did not help; the next step is an RTL change made for an ECO on this
+(tries 19 and 21) did not help. The next step is an RTL change made for an ECO on this
 block, with its own review.
 
 ## What is closed and what is open
