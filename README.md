@@ -112,7 +112,8 @@ stay exactly as they are, and `make` still builds release 1.1.
   frozen scripts, proves which register cones changed, copies them into release 1.1's
   final database, stitches and clocks the new flops, repairs, places and routes
   incrementally. Its own sign-off configuration is signoff/islay_wfc_cmd_limit.toml, and
-  CI runs its lock, design and bench checks. runs/eco_cmd_limit_tries.rst records every
+  CI runs its lock, design and bench checks and the four proofs of the change with their
+negative runs. runs/eco_cmd_limit_tries.rst records every
   try.
 
 Release 1.2 is not signed off, and no release 1.2 run has been made. The release 1.1
@@ -123,8 +124,8 @@ with its own module (runs/eco_cmd_limit_cells.png), only 18 nets cross between
 rerouted net crosses a macro below Metal5, and only the patch's 1,142 nets and 180 nets
 that the repair changed are rerouted. In try 20 (commit `eba141f`, run on a release 1.1
 database rebuilt from a clean checkout) the ECO added 944 cells and removed 108 (goal at
-most 1,794), resized 27, moved none, and the eight chains end at 712 and 713 flops, with
-the new port register `limited_q` 0.270 ns from the mean (stop at 0.4 ns).
+most 1,794), resized 27, moved none, and the eight chains end at 712 and 713 flops. Every port register, the new `limited_q`
+among them, is within 0.270 ns of the mean clock arrival (stop at 0.4 ns).
 `signoff run signoff/islay_wfc_cmd_limit.toml --record` on try 20 ended `SIGNOFF OPEN
 islay_wfc-cmd_limit (not signed off): 30 passed; open: slack, electrical`. Routing, drc,
 lvs, antennas, equivalence with the patched synthesis, the frozen check, IR drop (0.31%)
@@ -132,12 +133,14 @@ and the stuck-bit fault all pass, hold is +0.044 ns, and the own scripts give 51
 utilization and 37.2% current density. The scan shift self-test misses one case on the
 ECO's netlist (the check fails, but with other words than the test expects).
 
-Two items stay open in signoff/pending, both on the output path. Setup misses by
+Two sign-off items stay open in signoff/pending, both on the output path. Setup misses by
 3.289 ns at slow in func and mbist (`upper_read_q[1]` to `out_data_q[19]`): on the routed
 block the limiter has about 3 ns behind the FIFO's late read select and takes 6.3 ns.
 14 pins miss the 1 ns slew limit at slow (worst 1.771 ns). Two restructured compares
 (tries 19 and 21) did not help. The next step is an RTL change made for an ECO on this
-block, with its own review.
+block, with its own review. The scan shift self-test's miss is the third row. `make
+signoff` now runs the ECO and its sign-off after release 1.1's, so it ends with these
+misses until they are closed.
 
 ## What is closed and what is open
 
