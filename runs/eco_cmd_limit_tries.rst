@@ -405,9 +405,10 @@ Try 19 wrote the compare as ``key > bound``, so that synthesis would build it as
 lookahead tree (the proofs, their negative runs and the bench passed on it). The patched
 synthesis came out 189 cells smaller, 31,011 against 31,200 without ABC buffers: ABC's
 mapping at the 9.7 ns target, which reads no wire, recovered area and built the compare
-as a chain again (14 gates in series from the sample to the select). The estimate after repair read -0.66 ns and the extraction
--4.573 ns, with 22 slew misses, so the change was dropped and the patch keeps the ripple
-compare.
+as a chain again (14 gates in series from the sample to the select). The stage copied 800 cells, rerouted 1,388 nets (1,212 of the patch, 176 that
+the repair changed, none for an extended end), and no guide below Metal5 lay inside a
+macro. The estimate after repair read -0.66 ns and the extraction -4.573 ns, with 22 slew
+misses, so the change was dropped and the patch keeps the ripple compare.
 
 Try 20: the removed cells' sites filled
 ---------------------------------------
@@ -417,7 +418,8 @@ Try 20 is try 18 with fill in the sites of the removed start cells that no new c
 
     [INFO FLW-1011] 901 new fill cells in the sites left free, 582 of them where removed start cells stood
 
-Routing and the other figures repeat try 18 exactly. With the pending list holding only
+Placement, the guides (none below Metal5 over a macro), the 1,322 rerouted nets (1,142
+of the patch, 180 of the repair) and routing repeat try 18 exactly. With the pending list holding only
 slack and electrical, ``signoff run signoff/islay_wfc_cmd_limit.toml --record`` on this
 database ended::
 
