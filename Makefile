@@ -10,8 +10,6 @@ include model/Makefile.fragment
 -include flow/Makefile.flow
 -include flow/Makefile.backend
 -include signoff/Makefile.own
--include flow/eco/Makefile.cmd_limit
--include flow/eco/Makefile.cmd_limit_proofs
 
 # Sign-off groups that need only the sources
 bench:
@@ -44,10 +42,9 @@ handoff-reports:
 	done
 	cp $(OWN_BUILD)/current/report.txt $(HANDOFF_REPORTS)/current_density.txt
 
-# Every level from a clean checkout to GDS, then the sign-off and the own scripts, for
-# release 1.1 and then for the command limit ECO on its database (release 1.2)
-# The views land in views/ and views/cmd_limit/, the sign-off figures in runs/signoff.csv,
-# to be committed together as the record of the run.
+# Every level from a clean checkout to GDS, then the sign-off and the own scripts
+# The views land in views/, the sign-off figures in runs/signoff.csv, to be committed
+# together as the record of the run.
 .PHONY: signoff
 signoff:
 	$(MAKE) -f flow/Makefile.flow flow-place
@@ -57,5 +54,4 @@ signoff:
 	  $(MAKE) own-checks OWN_FINAL_ODB=$(FINAL_ODB) OWN_LAYOUT=$(FINAL_ODB) \
 	    OWN_IR_DIR=build/signoff/islay_wfc/ir || status=1; \
 	  $(MAKE) handoff-reports || status=1; \
-	  $(MAKE) signoff-cmd-limit || status=1; \
 	  exit $$status

@@ -10,8 +10,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from islay_model import (MODES, SIZE, IslayModel, frame_to_beats, pack_record,  # noqa: E402
+from islay_model import (HALF, MODES, SIZE, IslayModel, frame_to_beats, pack_record,  # noqa: E402
                          unity_gains)
+
+# CMD_LIMIT values of the limit case's frames. The smoke frame's output holds 22,160
+# (LIMIT 0x5690) with both signs and -22,161, so it meets the limit exactly.
+UNDER_LIMIT = 0x7F7E
+LIMIT_VALUES = ((0x80007FFF, 0x80000000, 0x80005690), (0x80007FFF, 0x80000000),
+                (0x80000000 | UNDER_LIMIT,))
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
@@ -74,6 +80,31 @@ def wave(amplitude, u, v, phase=0.0):
 
 def full_scale():
     return np.full((SIZE, SIZE), 32767, dtype=np.int64)
+
+
+def under_limit(generator, limit):
+    """Rows of one value each, aimed just under the limit at each of its set bits.
+
+    For bit k the aim is a magnitude that agrees with the limit above bit k, has 0 at bit k
+    and is larger below. Where bits 1 to k of the limit are all set, only one value does, so
+    most rows are spread around those. Rows 32 to 63 are rows 0 to 31 negated. The output
+    keeps one value per row and the negation exactly, so every lane sees every value with
+    both signs. The outputs land a few steps off the aim, and the caller's seed is one for
+    which every bit is met, which the model test checks.
+    """
+    bits = [k for k in range(1, 15) if limit >> k & 1]
+    narrow = [k for k in bits if limit % (1 << k) == (1 << k) - 2]
+    wide = [k for k in bits if k not in narrow]
+    rows = []
+    for k in wide:
+        middle = limit - (1 << k) + 1 + ((1 << k) - 2 - limit % (1 << k)) // 2
+        rows.append(middle + generator.next() % 41 - 20)
+    rows += [limit + 1 + generator.next() % 8 for _ in range(2)]
+    while len(rows) < HALF:
+        k = narrow[len(rows) % len(narrow)]
+        rows.append(limit - (1 << k) + 1 + generator.next() % 5 - 2)
+    top = np.array(rows, dtype=np.int64)
+    return np.repeat(np.concatenate([top, -top])[:, None], SIZE, axis=1)
 
 
 # Gains
@@ -174,6 +205,37 @@ def reload_case():
     return files
 
 
+def limit_case():
+    name = "limit"
+    frames = [random_frame(SplitMix64(0x5EED0001)), clipped_tip(),
+              under_limit(SplitMix64(0x5EED004B), UNDER_LIMIT)]
+    table = unity_gains()
+    files = {f"{name}/gains.hex": gains_text(table)}
+    notes = ["note unity gains",
+             "note frame 00 is the smoke frame, frame 01 the clipped tip of the edges case",
+             f"note frame 02 has rows just under LIMIT 0x{UNDER_LIMIT:04X} at each of its set "
+             "bits, with both signs",
+             "note out_NN_VVVVVVVV is frame NN with CMD_LIMIT = 0xVVVVVVVV, out_NN without limit"]
+    saturation = []
+    for index, (frame, values) in enumerate(zip(frames, LIMIT_VALUES)):
+        model = IslayModel()
+        model.load_gains(table)
+        out, events = run(model, frame)
+        files[f"{name}/in_{index:02d}.hex"] = beats_text(frame)
+        files[f"{name}/out_{index:02d}.hex"] = beats_text(out)
+        saturation.append((f"{index:02d}", events))
+        for value in values:
+            model = IslayModel()
+            model.load_gains(table)
+            model.write_cmd_limit(value)
+            limited, _ = run(model, frame)
+            tag = f"{index:02d}_{value:08x}"
+            files[f"{name}/out_{tag}.hex"] = beats_text(limited)
+            notes.append(f"limited_beats {tag} {model.limited_beats}")
+    files[f"{name}/case.txt"] = case_text(name, len(frames), True, notes, saturation)
+    return files
+
+
 def build_cases():
     """All case files as a mapping from path under tests/cases to text."""
     files = {"README.rst": README}
@@ -218,6 +280,7 @@ def build_cases():
                              ["gains zero except modes 0, 1023, 1024 and 2047 (63, 31)"]))
 
     files.update(reload_case())
+    files.update(limit_case())
     return files
 
 

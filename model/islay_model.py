@@ -14,6 +14,9 @@ SAMPLE_MAX = 32767
 LFSR_SEED = 0xACE12345
 LFSR_MASK = 0xA3000000
 STEPS_PER_MODE = 4
+LIMIT_ENABLE = 1 << 31
+LIMIT_BITS = 0x7FFF
+CMD_LIMIT_BITS = LIMIT_ENABLE | LIMIT_BITS
 
 
 def bitrev6(value):
@@ -214,6 +217,22 @@ def unity_gains():
 
 # Beat packing
 
+# Command limit
+
+def command_limit(samples, value):
+    """Samples as they leave the port under a CMD_LIMIT value, and the limited beat count.
+
+    A beat is limited when the limit changed at least one of its four samples.
+    """
+    samples = np.asarray(samples, dtype=np.int64)
+    if not value & LIMIT_ENABLE:
+        return samples.copy(), 0
+    limit = value & LIMIT_BITS
+    out = np.clip(samples, -limit, limit)
+    changed = (out != samples).reshape(BEATS, 4).any(axis=1)
+    return out, int(np.count_nonzero(changed))
+
+
 def frame_to_beats(samples):
     flat = np.asarray(samples, dtype=np.int64).reshape(BEATS, 4) & 0xFFFF
     return [int(flat[b, 0]) | (int(flat[b, 1]) << 16) | (int(flat[b, 2]) << 32)
@@ -235,6 +254,8 @@ class IslayModel:
     rounding selects round-half-to-even (the design) or round-half-up in the butterflies,
     update selects the dithered predictor (the design) or plain rounding to nearest, and
     saturate=False wraps instead of clipping. The alternatives exist only for the tests.
+    A frame is limited with the CMD_LIMIT value held when it runs, and the limited flag
+    stays set until the next write to CMD_LIMIT or reset.
     """
 
     def __init__(self, rounding="even", update="dither", saturate=True):
@@ -251,6 +272,22 @@ class IslayModel:
         self.saturation_count = 0
         self.forward_events = 0
         self.inverse_events = 0
+        self.cmd_limit = 0
+        self.limited = False
+        self.limited_beats = 0
+
+    # Command limit
+
+    def write_cmd_limit(self, value):
+        self.cmd_limit = value & CMD_LIMIT_BITS
+        self.limited = False
+
+    def clear_after_bist(self):
+        """The clear after memory BIST zeroes gains, state and CMD_LIMIT, not LIMITED."""
+        self.state1[...] = 0
+        self.state2[...] = 0
+        self.gains[...] = 0
+        self.cmd_limit = 0
 
     # Gain table
 
@@ -333,7 +370,9 @@ class IslayModel:
         fb_re, fb_im = self.forward(samples)
         fa_re, fa_im = self.predict(fb_re, fb_im)
         final_re, _ = self.inverse(fa_re, fa_im)
-        return self.output_samples(final_re)
+        out, self.limited_beats = command_limit(self.output_samples(final_re), self.cmd_limit)
+        self.limited = self.limited or self.limited_beats > 0
+        return out
 
     def state_components(self):
         """Layer states in mode order as (2048, 4): s1 re, s1 im, s2 re, s2 im."""

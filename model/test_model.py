@@ -15,9 +15,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
 import schedule  # noqa: E402
-from islay_model import (BITREV, HALF, LFSR_MASK, LFSR_SEED, MODES, SIZE,  # noqa: E402
-                         TWIDDLE_IM, TWIDDLE_RE, IslayModel, beats_to_frame, lfsr_sequence,
-                         lfsr_step, round_even, round_half_up, twiddle_index, unity_gains)
+from islay_model import (BEATS, BITREV, HALF, LFSR_MASK, LFSR_SEED, MODES, SIZE,  # noqa: E402
+                         TWIDDLE_IM, TWIDDLE_RE, IslayModel, beats_to_frame, command_limit,
+                         frame_to_beats, lfsr_sequence, lfsr_step, round_even, round_half_up,
+                         twiddle_index, unity_gains)
 
 TESTS = []
 
@@ -414,6 +415,227 @@ def saturation_edges():
     return lines
 
 
+# Command limit
+
+def limit_by_magnitude(sample, limit):
+    """One sample through the magnitude compare {m, x[15]} > {LIMIT, 0}, bit by bit."""
+    bits = sample & 0xFFFF
+    sign = bits >> 15
+    magnitude = (~bits & 0x7FFF) if sign else (bits & 0x7FFF)
+    if (magnitude << 1) | sign > limit << 1:
+        return (-limit if sign else limit), True
+    return sample, False
+
+
+def frame_of(values):
+    """A frame whose first samples are the given values and the rest zero."""
+    samples = np.zeros(SIZE * SIZE, dtype=np.int64)
+    samples[:len(values)] = values
+    return samples.reshape(SIZE, SIZE)
+
+
+@test
+def command_limit_samples():
+    # sample examples of the interface description at LIMIT 1,000
+    value = 0x800003E8
+    examples = ((5000, 1000), (1001, 1000), (1000, 1000), (-1000, -1000), (-1001, -1000),
+                (-32768, -1000))
+    out, beats = command_limit(frame_of([x for x, _ in examples]), value)
+    check(out.ravel()[:6].tolist() == [y for _, y in examples], "LIMIT 1,000 examples")
+    check(beats == 2, f"LIMIT 1,000 examples give {beats} limited beats, expected 2")
+    beat = frame_to_beats(frame_of([5000, -1000, 1001, -32768]))[0]
+    check(beat == 0x8000_03E9_FC18_1388, "example beat packing")
+    out, beats = command_limit(frame_of([5000, -1000, 1001, -32768]), value)
+    check(frame_to_beats(out)[0] == 0xFC18_03E8_FC18_03E8 and beats == 1, "example beat")
+
+    # edge examples: (LIMIT, sample in, sample out, changed)
+    edges = ((0, 0, 0, False), (0, -1, 0, True), (0, -32768, 0, True), (100, 100, 100, False),
+             (100, -100, -100, False), (100, -101, -100, True), (0x7FFF, 32767, 32767, False),
+             (0x7FFF, -32767, -32767, False), (0x7FFF, -32768, -32767, True))
+    for limit, sample, leaves, changed in edges:
+        out, beats = command_limit(frame_of([sample]), 0x80000000 | limit)
+        check(out.ravel()[0] == leaves and beats == int(changed), f"LIMIT {limit}, sample {sample}")
+
+    # register examples: write data, read back, samples -32768, -32767, 32767, 100, 101
+    samples = frame_of([-32768, -32767, 32767, 100, 101])
+    registers = ((0x800003E8, 0x800003E8, [-1000, -1000, 1000, 100, 101]),
+                 (0xFFFFFFFF, 0x80007FFF, [-32767, -32767, 32767, 100, 101]),
+                 (0x80000000, 0x80000000, [0, 0, 0, 0, 0]),
+                 (0x7FFF8000, 0x00000000, [-32768, -32767, 32767, 100, 101]),
+                 (0x00010064, 0x00000064, [-32768, -32767, 32767, 100, 101]))
+    for written, read, expected in registers:
+        model = IslayModel()
+        model.write_cmd_limit(written)
+        check(model.cmd_limit == read, f"0x{written:08X} reads back 0x{model.cmd_limit:08X}")
+        out, _ = command_limit(samples, model.cmd_limit)
+        check(out.ravel()[:5].tolist() == expected, f"0x{written:08X} limits wrongly")
+
+    # every 16-bit sample against the magnitude compare, at limits around each power of two
+    every = np.arange(-32768, 32768, dtype=np.int64)
+    limits = sorted({0, 1, 2, 100, 0x7FFE, 0x7FFF} | {(1 << k) + d for k in range(1, 15)
+                                                 for d in (-1, 0, 1)})
+    for limit in limits:
+        near = [x for x in (-32768, -limit - 1, -limit, limit, limit + 1) if -32768 <= x <= 32767]
+        probes = every[::97].tolist() + near
+        reference = [limit_by_magnitude(x, limit) for x in probes]
+        check([y for y, _ in reference] == np.clip(probes, -limit, limit).tolist(),
+              f"LIMIT {limit} differs from the magnitude compare")
+        check([changed for _, changed in reference] == [abs(x) > limit for x in probes],
+              f"LIMIT {limit}: changed samples differ from the magnitude compare")
+        for frame in every.reshape(16, SIZE, SIZE):
+            limited, beats = command_limit(frame, 0x80000000 | limit)
+            check(np.array_equal(limited, np.clip(frame, -limit, limit)), f"LIMIT {limit}")
+            changed = (np.abs(frame) > limit).reshape(BEATS, 4).any(axis=1)
+            check(beats == int(np.count_nonzero(changed)), f"LIMIT {limit}: limited beat count")
+            unlimited, none = command_limit(frame, limit | 0x7FFF0000)
+            check(none == 0 and np.array_equal(unlimited, frame), f"LIMIT {limit} without ENABLE")
+    out, beats = command_limit(every.reshape(16, SIZE, SIZE)[0], 0x80007FFF)
+    check(beats == 1 and out.ravel()[0] == -32767, "0x7FFF changes only -32768")
+    return ["LIMIT 1,000 examples, the example beat, nine edge examples and five register examples",
+            f"all 65,536 samples at {len(limits)} limits: clip equals the magnitude compare, "
+            "limited beats counted, ENABLE 0 leaves every sample"]
+
+
+@test
+def command_limit_per_frame():
+    generator = np.random.default_rng(707)
+    table = generator.integers(-8191, 8192, (MODES, 8))
+    frames = [generator.integers(-32768, 32768, (SIZE, SIZE)) for _ in range(4)]
+
+    # ENABLE 0 gives the release 1.1 output whatever LIMIT holds
+    plain = IslayModel()
+    plain.load_gains(table)
+    disabled = IslayModel()
+    disabled.load_gains(table)
+    disabled.write_cmd_limit(0x7FFF0001)
+    outputs = []
+    for frame in frames:
+        expected = plain.run_frame(frame)
+        check(np.array_equal(disabled.run_frame(frame), expected), "ENABLE 0 changed a frame")
+        check(not disabled.limited, "ENABLE 0 set LIMITED")
+        outputs.append(expected)
+
+    # one value per frame, written between frames; LIMITED sticky until a write
+    model = IslayModel()
+    model.load_gains(table)
+    model.write_cmd_limit(0x80000800)
+    first = model.run_frame(frames[0])
+    check(np.array_equal(first, np.clip(outputs[0], -2048, 2048)), "frame 0 at LIMIT 2,048")
+    check(model.limited and model.limited_beats > 0, "LIMITED not set")
+    model.write_cmd_limit(0x00000800)
+    check(not model.limited, "a write did not clear LIMITED")
+    check(np.array_equal(model.run_frame(frames[1]), outputs[1]), "frame 1 with ENABLE 0")
+    model.write_cmd_limit(0x80000800)
+    model.run_frame(frames[2])
+    check(model.limited, "LIMITED not set by frame 2")
+    model.write_cmd_limit(0x80000800)
+    model.write_cmd_limit(0x00000000)
+    model.run_frame(frames[3])
+    check(not model.limited, "LIMITED set by a frame without limit")
+
+    # LIMITED survives a frame that the limit leaves alone and the clear after BIST, not reset
+    model.write_cmd_limit(0x80000000)
+    model.run_frame(frames[0])
+    model.write_cmd_limit(0x80000000)
+    check(not model.limited, "a write of the same value did not clear LIMITED")
+    model.run_frame(frames[0])
+    model.load_gains(np.zeros((MODES, 8), dtype=np.int64))
+    quiet = model.run_frame(frames[1])
+    check(model.limited_beats == 0 and not quiet.any() and model.limited,
+          "LIMITED lost in a frame that the limit left alone")
+    model.load_gains(table)
+    model.write_cmd_limit(0x80001000)
+    model.run_frame(frames[1])
+    model.clear_after_bist()
+    check(model.limited and model.cmd_limit == 0, "the clear after BIST")
+    check(not model.run_frame(frames[2]).any(), "commands after BIST not zero")
+    model.reset()
+    check(not model.limited and model.cmd_limit == 0, "reset")
+    return ["ENABLE 0 with LIMIT 1 gives the release 1.1 output on 4 frames with random gains",
+            "value per frame, LIMITED set by a limited frame, kept through a frame that the "
+            "limit left alone and through the clear after BIST, cleared by every write and by reset"]
+
+
+def near_miss_bit(sample, limit):
+    """Bit k of LIMIT at which the compare {m, x[15]} > {LIMIT, 0} finds the sample just
+    under the limit: both agree above bit k, the sample has 0 at bit k where LIMIT has 1, and
+    it is larger below (the sign counting as the lowest bit). None if there is no such bit."""
+    bits = sample & 0xFFFF
+    sign = bits >> 15
+    magnitude = (~bits & 0x7FFF) if sign else (bits & 0x7FFF)
+    key = (magnitude << 1) | sign
+    bound = limit << 1
+    if key >= bound:
+        return None
+    bit = (key ^ bound).bit_length() - 1
+    below = (1 << bit) - 1
+    return bit - 1 if key & below > bound & below else None
+
+
+@test
+def command_limit_near_misses():
+    # A compare that passed the verdict of the lower bits through bit k, where the sample
+    # has 0 and LIMIT 1, would limit exactly these samples, so the bench's limited frames
+    # need one in every lane at every bit. A sample at -LIMIT leaves unchanged either way and
+    # shows only in LIMITED, so it counts only in a frame that the limit leaves alone.
+    files = gen_cases.limit_case()
+
+    def frame(tag):
+        return beats_to_frame([int(line, 16) for line in files[f"limit/out_{tag}.hex"].split()])
+
+    met = {}
+    for index, values in enumerate(gen_cases.LIMIT_VALUES):
+        plain = frame(f"{index:02d}").reshape(BEATS, 4)
+        for value in values:
+            limit = value & 0x7FFF
+            tag = f"{index:02d}_{value:08x}"
+            quiet = np.array_equal(frame(tag).reshape(BEATS, 4), plain)
+            for lane in range(4):
+                for sample in set(plain[:, lane].tolist()):
+                    bit = near_miss_bit(sample, limit)
+                    if bit is None:
+                        continue
+                    if sample != -limit:
+                        kind = "negative" if sample < 0 else "positive"
+                    elif quiet:
+                        kind = "LIMITED"
+                    else:
+                        continue
+                    met.setdefault((bit, lane, kind), set()).add(tag)
+    for bit in range(15):
+        kinds = ("LIMITED",) if bit == 0 else ("positive", "negative")
+        for lane in range(4):
+            for kind in kinds:
+                check((bit, lane, kind) in met,
+                      f"no {kind} sample just under the limit at LIMIT bit {bit} in lane {lane}")
+
+    # The frame under 0x7F7E meets every set bit of its limit, and its rows stay constant,
+    # negated and the same whatever frames the edges run sends before it
+    by_tag = {}
+    for (bit, _, _), tags in met.items():
+        for tag in tags:
+            by_tag.setdefault(tag, set()).add(bit)
+    under = f"02_{0x80000000 | gen_cases.UNDER_LIMIT:08x}"
+    bits = sorted(by_tag.get(under, ()))
+    check(bits == [k for k in range(15) if gen_cases.UNDER_LIMIT >> k & 1],
+          f"the frame under 0x{gen_cases.UNDER_LIMIT:04X} meets LIMIT bits {bits}")
+    rows = frame("02")
+    check(all(len(set(row.tolist())) == 1 for row in rows)
+          and np.array_equal(rows[HALF:], -rows[:HALF]), "frame 02 rows are not constant and negated")
+    cases = gen_cases.build_cases()
+    model = IslayModel()
+    model.load_gains(unity_gains())
+    sequence = [f"edges/in_{index:02d}.hex" for index in range(5)]
+    sequence += ["limit/in_00.hex", "limit/in_01.hex", "limit/in_00.hex", "limit/in_02.hex"]
+    for path in sequence:
+        out = model.run_frame(beats_to_frame([int(line, 16) for line in cases[path].split()]))
+    check(np.array_equal(out, rows), "frame 02 depends on the frames before it")
+    return ["every LIMIT bit 0 to 14 is met in every lane, from bit 1 at both signs",
+            "LIMIT bits met: " + ", ".join(f"out_{tag} {sorted(bits)}"
+                                          for tag, bits in sorted(by_tag.items())),
+            "frame 02 rows constant and negated, and the same after the edges run's frames"]
+
+
 # Schedule
 
 def scheduled_frame(lanes, bank_rule="xor", order="alternate"):
@@ -570,8 +792,40 @@ def cases_exercise_their_subject():
     for line in files["edges/case.txt"].splitlines():
         if line.startswith("saturation 00 ") or line.startswith("saturation 04 "):
             check(int(line.split()[2]) > 0, f"edges: {line}")
+
+    # limit case: the smoke frame and the clipped tip, at the limits the bench uses
+    check(files["limit/in_00.hex"] == files["smoke/in_00.hex"], "limit frame 00 is not the smoke frame")
+    check(files["limit/out_00.hex"] == files["smoke/out_00.hex"], "limit out_00 is not the smoke output")
+    check(files["limit/out_01.hex"] == files["edges/out_00.hex"], "limit out_01 is not the clipped tip")
+    smoke = frame("limit/out_00.hex")
+    tip = frame("limit/out_01.hex")
+    negative = smoke == -32768
+    top = frame("limit/out_00_80007fff.hex")
+    check(negative.any() and np.array_equal(top, np.where(negative, -32767, smoke)),
+          "0x7FFF does not change exactly the smoke frame's -32768 samples")
+    check(not frame("limit/out_00_80000000.hex").any() and not frame("limit/out_01_80000000.hex").any(),
+          "LIMIT 0 output not zero")
+    check(np.all(smoke.reshape(BEATS, 4).any(axis=1)), "a smoke beat is all zero, so LIMIT 0 leaves it")
+    middle = 0x5690
+    check((smoke == middle).any() and (smoke == -middle).any() and (smoke == -middle - 1).any(),
+          "the smoke output does not meet LIMIT 0x5690 exactly")
+    check(np.array_equal(frame("limit/out_00_80005690.hex"), np.clip(smoke, -middle, middle)), "LIMIT 0x5690")
+    check(np.array_equal(frame("limit/out_01_80007fff.hex"), tip) and (tip == 32767).any()
+          and (tip == -32767).any() and not (tip == -32768).any(),
+          "the clipped tip does not sit on the 0x7FFF limit at both signs")
+    facts = {}
+    for line in files["limit/case.txt"].splitlines():
+        if line.startswith("limited_beats "):
+            facts[line.split()[1]] = int(line.split()[2])
+    for tag, count in facts.items():
+        plain = frame(f"limit/out_{tag[:2]}.hex").reshape(BEATS, 4)
+        limited = frame(f"limit/out_{tag}.hex").reshape(BEATS, 4)
+        check(int(np.count_nonzero((plain != limited).any(axis=1))) == count, f"limited_beats {tag}")
     return ["zero case all zero, reload record changes frames 01 and 02, each of modes 0, "
-            "1023, 1024 and 2047 changes the apbmodes output, edges 00 and 04 saturate"]
+            "1023, 1024 and 2047 changes the apbmodes output, edges 00 and 04 saturate",
+            f"limit case: 0x7FFF changes the {int(negative.sum())} samples at -32768, LIMIT 0 "
+            "gives zero and limits every beat, 0x5690 meets +-22,160 and -22,161, the clipped "
+            f"tip sits on +-32,767; limited beats {facts}"]
 
 
 def main():

@@ -66,6 +66,12 @@ module islay_wfc #(
   logic [31:0] latency_cycles;
   logic [LANES*4-1:0] sat_events;
 
+  // Command limit
+  logic        limit_write;
+  logic        limit_enable;
+  logic [14:0] limit_value;
+  logic        limited;
+
   // Register access
   logic        xfer_start;
   logic        xfer_write;
@@ -572,7 +578,11 @@ module islay_wfc #(
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_last  (out_last),
-    .out_data  (out_data)
+    .out_data  (out_data),
+    .limit_write  (limit_write),
+    .limit_enable (limit_enable),
+    .limit_value  (limit_value),
+    .limited      (limited)
   );
 
   wfc_apb_slave u_apb (
@@ -640,6 +650,11 @@ module islay_wfc #(
     .early_last     (early_last),
     .missing_last   (missing_last),
     .sat_events     (sat_events),
+    .clear_start    (clear_start),
+    .limit_write    (limit_write),
+    .limit_enable   (limit_enable),
+    .limit_value    (limit_value),
+    .limited        (limited),
     .table_request  (table_request),
     .table_write    (table_write),
     .table_mode     (table_mode),

@@ -25,6 +25,12 @@ module wfc_regs #(
   input  logic               early_last,
   input  logic               missing_last,
   input  logic [LANES*4-1:0] sat_events,
+  input  logic               clear_start,
+
+  output logic               limit_write,
+  output logic               limit_enable,
+  output logic [14:0]        limit_value,
+  input  logic               limited,
 
   output logic               table_request,
   output logic               table_write,
@@ -42,6 +48,7 @@ module wfc_regs #(
   localparam logic [15:0] ADDR_SATURATION = 16'h000C;
   localparam logic [15:0] ADDR_FRAMING    = 16'h0010;
   localparam logic [15:0] ADDR_LATENCY    = 16'h0014;
+  localparam logic [15:0] ADDR_CMD_LIMIT  = 16'h0018;
 
   // At most eight events per cycle with two lanes
   localparam int SUM_WIDTH = 4;
@@ -64,6 +71,8 @@ module wfc_regs #(
   logic [31:0]        saturation_q;
   logic [15:0]        early_count_q;
   logic [15:0]        missing_count_q;
+  logic               limit_enable_q;
+  logic [14:0]        limit_q;
 
   logic               gain_space;
   logic [10:0]        gain_mode;
@@ -72,6 +81,7 @@ module wfc_regs #(
   logic               commit_ok;
   logic               clear_saturation;
   logic               clear_framing;
+  logic               write_limit;
   logic [SUM_WIDTH-1:0] sat_sum;
   logic [32:0]        saturation_next;
 
@@ -85,6 +95,8 @@ module wfc_regs #(
                             & (req_addr == ADDR_SATURATION);
   assign clear_framing    = req_valid & core_ready & aligned & req_write
                             & (req_addr == ADDR_FRAMING);
+  assign write_limit      = req_valid & core_ready & aligned & req_write
+                            & (req_addr == ADDR_CMD_LIMIT);
 
   // Request decode and answer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,16 +149,18 @@ module wfc_regs #(
             table_mode_q    <= gain_mode;
             table_word_q    <= gain_word;
           end else if (req_write) begin
-            rsp_error_q <= !((req_addr == ADDR_SATURATION) || (req_addr == ADDR_FRAMING));
+            rsp_error_q <= !((req_addr == ADDR_SATURATION) || (req_addr == ADDR_FRAMING)
+                             || (req_addr == ADDR_CMD_LIMIT));
           end else begin
             rsp_error_q <= 1'b0;
             case (req_addr)
               ADDR_ID:         rsp_rdata_q <= ID_VALUE;
-              ADDR_STATUS:     rsp_rdata_q <= {28'd0, bist_mode, frame_ready, engine_busy, core_ready};
+              ADDR_STATUS:     rsp_rdata_q <= {27'd0, limited, bist_mode, frame_ready, engine_busy, core_ready};
               ADDR_FRAMES:     rsp_rdata_q <= frame_count;
               ADDR_SATURATION: rsp_rdata_q <= saturation_q;
               ADDR_FRAMING:    rsp_rdata_q <= {missing_count_q, early_count_q};
               ADDR_LATENCY:    rsp_rdata_q <= latency_cycles;
+              ADDR_CMD_LIMIT:  rsp_rdata_q <= {limit_enable_q, 16'd0, limit_q};
               default:         rsp_error_q <= 1'b1;
             endcase
           end
@@ -210,6 +224,29 @@ module wfc_regs #(
       end
     end
   end
+
+  // Command limit
+  // The hold is written as AND-OR terms, because synthesis gives an enable or a select on
+  // these 16 flops a clock gate of its own, and the ECO on the routed block adds no gate.
+  logic        limit_load;
+  logic        limit_keep;
+
+  assign limit_load = write_limit & ~clear_start;
+  assign limit_keep = ~write_limit & ~clear_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_enable_q <= 1'b0;
+      limit_q        <= '0;
+    end else begin
+      limit_enable_q <= (limit_load & req_wdata[31]) | (limit_keep & limit_enable_q);
+      limit_q        <= ({15{limit_load}} & req_wdata[14:0]) | ({15{limit_keep}} & limit_q);
+    end
+  end
+
+  assign limit_write  = write_limit;
+  assign limit_enable = limit_enable_q;
+  assign limit_value  = limit_q;
 
   assign rsp_valid     = rsp_valid_q;
   assign rsp_error     = rsp_error_q;

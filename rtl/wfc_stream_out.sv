@@ -27,7 +27,11 @@ module wfc_stream_out (
   output logic        out_valid,
   input  logic        out_ready,
   output logic        out_last,
-  output logic [63:0] out_data
+  output logic [63:0] out_data,
+  input  logic        limit_write,
+  input  logic        limit_enable,
+  input  logic [14:0] limit_value,
+  output logic        limited
 );
 
   // Beat layout
@@ -270,6 +274,58 @@ module wfc_stream_out (
   assign taken = pop_lower | pop_upper;
   assign taken_last = beat_q[9:0] == 10'd1023;
 
+  // Frame copy of the command limit
+  // It follows CMD_LIMIT until beat 0 is taken and then holds for the rest of the frame,
+  // so no frame sees two values.
+  logic        frame_limit_enable_q;
+  logic [14:0] frame_limit_q;
+  logic        capture;
+
+  assign capture = (beat_q == 11'd0) & ~taken;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_limit_enable_q <= 1'b0;
+      frame_limit_q <= 15'd0;
+    end else if (capture) begin
+      frame_limit_enable_q <= limit_enable;
+      frame_limit_q <= limit_value;
+    end
+  end
+
+  // Command limit
+  // A sample is over the limit when {m, sign} > {LIMIT, 0}, with m the magnitude for a
+  // positive sample and its ones' complement for a negative one, which also takes -32768
+  // to -LIMIT.
+  logic [63:0] next_data;
+  logic [63:0] limited_data;
+  logic [3:0]  over;
+  logic [15:0] positive_limit;
+  logic [15:0] negative_limit;
+  logic [15:0] bound;
+  logic        next_limited;
+
+  assign next_data = skid_valid_q ? skid_data_q : take_data;
+  assign positive_limit = {1'b0, frame_limit_q};
+  assign negative_limit = 16'd0 - positive_limit;
+  assign bound = {frame_limit_q, 1'b0};
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [15:0] sample;
+      logic [15:0] key;
+      sample = next_data[16*j +: 16];
+      key = {sample[15] ? ~sample[14:0] : sample[14:0], sample[15]};
+      over[j] = frame_limit_enable_q & (key > bound);
+      limited_data[16*j +: 16] = sample;
+      if (over[j]) begin
+        limited_data[16*j +: 16] = sample[15] ? negative_limit : positive_limit;
+      end
+    end
+  end
+
+  assign next_limited = |over;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
@@ -294,14 +350,16 @@ module wfc_stream_out (
   end
 
   // Output data has a reset so that out_data is defined before the first frame
+  logic out_limited_q;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data_q <= 64'd0;
+      out_limited_q <= 1'b0;
     end else if (out_ready || !out_valid_q) begin
-      if (skid_valid_q) begin
-        out_data_q <= skid_data_q;
-      end else if (taken) begin
-        out_data_q <= take_data;
+      if (skid_valid_q || taken) begin
+        out_data_q <= limited_data;
+        out_limited_q <= next_limited;
       end
     end
   end
@@ -315,6 +373,20 @@ module wfc_stream_out (
   assign out_valid = out_valid_q;
   assign out_last = out_last_q;
   assign out_data = out_data_q;
+
+  // LIMITED, set by an accepted beat that was limited
+  // A write to CMD_LIMIT clears it, and the clear wins over a beat in the same cycle.
+  logic limited_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limited_q <= 1'b0;
+    end else begin
+      limited_q <= ~limit_write & (limited_q | (out_valid_q & out_ready & out_limited_q));
+    end
+  end
+
+  assign limited = limited_q;
 
   // Frame start and end
   assign accept_last = out_valid_q & out_ready & out_last_q;

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Every check that runs on a landing: model, bench, coverage and mutants beside the flow
-# through global placement, the command limit's bench and proofs on its patched copy, then
-# the project's own scan and reset scripts. Run from the root.
+# through global placement, then the project's own scan and reset scripts. Run from the root.
 set -uo pipefail
 
 mkdir -p build/check
@@ -18,18 +17,6 @@ record() {
 signoff run signoff/islay_wfc.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/check_function > build/check/function.log 2>&1 &
 function_pid=$!
-
-# The command limit's configuration, proofs and negative proofs on the patched copy of the
-# sources, which is made first so that the three jobs do not write it at once
-make --no-print-directory eco-cmd-limit-src > build/check/cmd_limit_src.log 2>&1
-( make --no-print-directory eco-cmd-limit-src && \
-  signoff run signoff/islay_wfc_cmd_limit.toml --only lock,design,bench -j 3 \
-    --out build/signoff/check_cmd_limit ) > build/check/cmd_limit.log 2>&1 &
-cmd_limit_pid=$!
-make --no-print-directory eco-cmd-limit-proofs > build/check/cmd_limit_proofs.log 2>&1 &
-proofs_pid=$!
-make --no-print-directory eco-cmd-limit-proofs-negative > build/check/cmd_limit_negative.log 2>&1 &
-negative_pid=$!
 
 make --no-print-directory model
 record model $?
@@ -74,21 +61,6 @@ wait $function_pid
 function_status=$?
 cat build/check/function.log
 record "signoff function" $function_status
-
-wait $cmd_limit_pid
-cmd_limit_status=$?
-cat build/check/cmd_limit.log
-record "signoff command limit" $cmd_limit_status
-
-wait $proofs_pid
-proofs_status=$?
-cat build/check/cmd_limit_proofs.log
-record "command limit proofs" $proofs_status
-
-wait $negative_pid
-negative_status=$?
-cat build/check/cmd_limit_negative.log
-record "command limit negative proofs" $negative_status
 
 passed=0
 failed=0

@@ -10,7 +10,12 @@ module islay_wfc_tb;
   localparam logic [15:0] ADDR_SATURATION = 16'h000C;
   localparam logic [15:0] ADDR_FRAMING    = 16'h0010;
   localparam logic [15:0] ADDR_LATENCY    = 16'h0014;
+  localparam logic [15:0] ADDR_CMD_LIMIT  = 16'h0018;
   localparam logic [31:0] ID_VALUE        = 32'h1571_0001;
+
+  // CMD_LIMIT keeps ENABLE (bit 31) and LIMIT (bits 14:0)
+  localparam logic [31:0] LIMIT_ENABLE   = 32'h8000_0000;
+  localparam logic [31:0] CMD_LIMIT_BITS = 32'h8000_7FFF;
 
   // Sizes and timing rules
   localparam int BEATS = 1024;
@@ -25,6 +30,13 @@ module islay_wfc_tb;
   localparam longint FRAME_LATENCY = 58_629;
   localparam longint BIST_DONE_EDGE = 20_508;
   localparam int REFUSED_EDGES_AFTER_PRESET = 4;
+
+  // A CMD_LIMIT write reaches the register at least 3 clk cycles after the setup phase and
+  // 10 before pready rises. The output port takes the value held at edge F - 2, where F is
+  // the edge after which out_valid is high with beat 0.
+  localparam int LIMIT_REACH_AFTER_SETUP = 3;
+  localparam int LIMIT_REACH_BEFORE_READY = 10;
+  localparam int LIMIT_FRAME_EDGE = 2;
 
   // A bit stuck at 0 is first read as 1 at operation 3,072 of March C- (after w0 and r0 w1
   // over 1,024 words), and its compare lands as late after it as bist_done after the last
@@ -101,6 +113,7 @@ module islay_wfc_tb;
 
   // Run settings
   string test_name = "smoke";
+  string cases_dir = "tests/cases";
   int unsigned seed = 1;
   real clk_period_ns = 9.708;
   real pclk_phase_ns = 13.3;
@@ -143,6 +156,7 @@ module islay_wfc_tb;
   // Vectors and the gain table as the design should hold it
   logic [63:0] stimulus [0:SLOTS*BEATS-1];
   logic [63:0] expected [0:SLOTS*BEATS-1];
+  bit limited_beat [0:SLOTS*BEATS-1];
   logic [63:0] file_frame [0:BEATS-1];
   logic [127:0] file_gains [0:MODES-1];
   logic [127:0] gains_a [0:MODES-1];
@@ -194,6 +208,31 @@ module islay_wfc_tb;
   longint bist_clear_end_cycle = -1;
   realtime refuse_from = 1.0e15;
   realtime refuse_until = -1.0;
+
+  // Command limit as the bench follows it: CMD_LIMIT as last written (and the other value
+  // after a write cut by presetn), a write in flight, and the frame in the output port
+  logic [31:0] limit_value = '0;
+  logic [31:0] limit_other = '0;
+  bit limit_unsure = 1'b0;
+  bit limit_writing = 1'b0;
+  logic [31:0] limit_written = '0;
+  realtime limit_setup_time = 0.0;
+  bit frame_open = 1'b0;
+  longint frame_start_edge = -1;
+  bit frame_bound_on = 1'b0;
+  logic [14:0] frame_bound = '0;
+  logic [31:0] frame_values [$];
+
+  // LIMITED: limited beats accepted since the last clear. Beats before limited_clear_start
+  // were surely cleared, and beats after limited_clear_end survive every clear so far.
+  realtime limited_times [$];
+  realtime limited_clear_start = 0.0;
+  realtime limited_clear_end = 0.0;
+  bit limited_must = 1'b0;
+  bit limited_may = 1'b0;
+
+  // Single accepted beat while ready_stall holds out_ready low
+  longint ready_pulse_edge = -1;
 
   // APB master
   int apb_timeout = 2000;
@@ -261,9 +300,12 @@ module islay_wfc_tb;
     end
   endtask
 
+  realtime pclk_edge_time = 0.0;
+
   task automatic run_pclk();
     #(pclk_phase_ns);
     forever begin
+      pclk_edge_time = $realtime;
       seen_presetn = presetn;
       seen_psel = psel;
       seen_penable = penable;
@@ -307,21 +349,57 @@ module islay_wfc_tb;
   endtask
 
   task automatic load_stimulus(input string case_name, input int frame, input int slot);
-    read_frame_file($sformatf("tests/cases/%s/in_%02d.hex", case_name, frame));
+    read_frame_file($sformatf("%s/%s/in_%02d.hex", cases_dir, case_name, frame));
     for (int i = 0; i < BEATS; i++)
       stimulus[slot*BEATS + i] = file_frame[i];
   endtask
 
   task automatic load_expected(input string case_name, input string tag, input int slot);
-    read_frame_file($sformatf("tests/cases/%s/out_%s.hex", case_name, tag));
+    read_frame_file($sformatf("%s/%s/out_%s.hex", cases_dir, case_name, tag));
+    for (int i = 0; i < BEATS; i++) begin
+      expected[slot*BEATS + i] = file_frame[i];
+      limited_beat[slot*BEATS + i] = 1'b0;
+    end
+  endtask
+
+  // Frame out_NN_VVVVVVVV of a case, which the model limited with CMD_LIMIT = VVVVVVVV. Every
+  // sample must also be min(max(x, -LIMIT), LIMIT) of out_NN. A beat is limited where it
+  // differs from out_NN, and the count must match the case's own.
+  task automatic load_limited_expected(input string case_name, input int frame, input logic [31:0] value, input int slot);
+    string tag;
+    int count;
+    int model_count;
+    int limit;
+    tag = $sformatf("%02d_%08h", frame, value);
+    read_frame_file($sformatf("%s/%s/out_%s.hex", cases_dir, case_name, tag));
     for (int i = 0; i < BEATS; i++)
       expected[slot*BEATS + i] = file_frame[i];
+    read_frame_file($sformatf("%s/%s/out_%02d.hex", cases_dir, case_name, frame));
+    limit = value[31] ? int'(value[14:0]) : 32768;
+    count = 0;
+    for (int i = 0; i < BEATS; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        int sample;
+        int leaves;
+        sample = int'(signed'(file_frame[i][16*j +: 16]));
+        leaves = (sample > limit) ? limit : (sample < -limit) ? -limit : sample;
+        if (expected[slot*BEATS + i][16*j +: 16] !== 16'(leaves))
+          fail($sformatf("%s/%s: out_%s beat %0d sample %0d is %0d, expected %0d from out_%02d",
+                         cases_dir, case_name, tag, i, j, signed'(expected[slot*BEATS + i][16*j +: 16]), leaves, frame));
+      end
+      limited_beat[slot*BEATS + i] = (expected[slot*BEATS + i] !== file_frame[i]);
+      count += int'(limited_beat[slot*BEATS + i]);
+    end
+    model_count = case_fact(case_name, {"limited_beats ", tag});
+    if (model_count != count)
+      fail($sformatf("%s/%s: out_%s differs from out_%02d in %0d beats, case.txt gives %0d",
+                     cases_dir, case_name, tag, frame, count, model_count));
   endtask
 
   // Reads a gain table into gains_a (table 0) or gains_b (table 1)
   task automatic load_gain_file(input string case_name, input string file_name, input int table_index);
     string path;
-    path = $sformatf("tests/cases/%s/%s", case_name, file_name);
+    path = $sformatf("%s/%s/%s", cases_dir, case_name, file_name);
     if (!file_exists(path))
       fail($sformatf("gain file %s is missing", path));
     for (int m = 0; m < MODES; m++)
@@ -340,7 +418,7 @@ module islay_wfc_tb;
   function automatic int count_frames(input string case_name);
     int frames;
     frames = 0;
-    while (frames < SLOTS && file_exists($sformatf("tests/cases/%s/in_%02d.hex", case_name, frames)))
+    while (frames < SLOTS && file_exists($sformatf("%s/%s/in_%02d.hex", cases_dir, case_name, frames)))
       frames++;
     return frames;
   endfunction
@@ -428,7 +506,7 @@ module islay_wfc_tb;
 
   always @(clk_drive) begin
     if (ready_stall)
-      out_ready = 1'b0;
+      out_ready = (cycle + 1 == ready_pulse_edge);
     else if (ready_mode == READY_RANDOM)
       out_ready = (random_below(100) < ready_percent);
     else
@@ -448,6 +526,8 @@ module islay_wfc_tb;
   task automatic flush_expected();
     expect_a.delete();
     expect_b.delete();
+    frame_open = 1'b0;
+    frame_bound_on = 1'b0;
     out_beat = 0;
     match_a = 1'b1;
     match_b = 1'b1;
@@ -479,9 +559,13 @@ module islay_wfc_tb;
         fail($sformatf("output frame %0d beat %0d: expected %h (old record) or %h (new record) consistently, got %h",
                        frames_out, out_beat, want_a, want_b, seen_out_data));
     end
+    if ((expect_b[0] < 0 || match_a) ? limited_beat[expect_a[0]*BEATS + out_beat] : limited_beat[expect_b[0]*BEATS + out_beat])
+      limited_times.push_back($realtime);
     if (out_beat == 0)
       out_first_cycle.push_back(cycle);
     if (out_beat == BEATS - 1) begin
+      frame_open = 1'b0;
+      frame_bound_on = 1'b0;
       out_last_cycle.push_back(cycle);
       out_last_time.push_back($realtime);
       out_choice.push_back((expect_b[0] < 0) ? 1 : int'({match_b, match_a}));
@@ -572,10 +656,161 @@ module islay_wfc_tb;
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
     rst_events++;
+    limit_value = '0;
+    limit_unsure = 1'b0;
+    limited_times.delete();
+    limited_clear_start = $realtime;
+    frame_open = 1'b0;
+    frame_bound_on = 1'b0;
   end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     rst_rise_time = $realtime;
+    limited_clear_end = $realtime;
+  end
+
+  // The clear after BIST zeroes CMD_LIMIT and leaves LIMITED
+  int bist_exits = 0;
+
+  always @(negedge bist_en) begin
+    bist_exits++;
+    limit_value = '0;
+    limit_unsure = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Command limit
+
+  function automatic bit beat_inside_limit(input logic [63:0] beat, input logic [14:0] limit);
+    for (int j = 0; j < 4; j++) begin
+      logic signed [16:0] sample;
+      sample = 17'(signed'(beat[16*j +: 16]));
+      if (sample > signed'({2'b00, limit}) || sample < -signed'({2'b00, limit}))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The values that a frame starting at edge F may take: CMD_LIMIT as written, and a write
+  // in flight whose setup phase came before F
+  task automatic open_frame_limit(input realtime frame_edge_time);
+    frame_values.delete();
+    frame_values.push_back(limit_value);
+    if (limit_unsure)
+      frame_values.push_back(limit_other);
+    if (limit_writing && limit_setup_time < frame_edge_time)
+      frame_values.push_back(limit_written);
+    frame_bound_on = 1'b1;
+    frame_bound = '0;
+    foreach (frame_values[i]) begin
+      if (!frame_values[i][31])
+        frame_bound_on = 1'b0;
+      else if (frame_values[i][14:0] > frame_bound)
+        frame_bound = frame_values[i][14:0];
+    end
+  endtask
+
+  // Edge F is the last rising edge before the drive point that first sees out_valid with beat 0
+  always @(clk_drive) begin
+    if (rst_n && out_valid === 1'b1 && !frame_open && out_beat == 0) begin
+      frame_open = 1'b1;
+      frame_start_edge = cycle;
+      open_frame_limit($realtime - clk_period_ns / 4.0);
+    end
+  end
+
+  function automatic void assertion_failed(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, %0.3f ns, clk cycle %0d)", reason, test_name, $realtime, cycle);
+    end
+    $finish;
+  endfunction
+
+  // With ENABLE in every value that the frame may use, no sample passes the largest LIMIT
+  property beat_inside_frame_limit;
+    @(posedge clk) disable iff (!rst_n || !monitors_on || failed)
+      (out_valid && out_ready && frame_bound_on) |-> beat_inside_limit(out_data, frame_bound);
+  endproperty
+
+  assert property (beat_inside_frame_limit)
+    else assertion_failed($sformatf("output frame %0d beat %0d: %h leaves with a sample beyond +-%0d, the limit of its frame",
+                                    frames_out, out_beat, out_data, frame_bound));
+
+  // A held beat has already left and been limited, so it holds whatever CMD_LIMIT does
+  property held_beat_stays;
+    @(posedge clk) disable iff (!rst_n || !monitors_on || failed)
+      (out_valid && !out_ready) |=> (out_valid && $stable(out_data) && $stable(out_last));
+  endproperty
+
+  assert property (held_beat_stays)
+    else assertion_failed($sformatf("output beat %0d changed or vanished while out_ready was low", out_beat));
+
+  task automatic begin_limit_write(input logic [31:0] data);
+    limit_writing = 1'b1;
+    limit_written = data & CMD_LIMIT_BITS;
+    limit_setup_time = $realtime + 0.75 * PCLK_PERIOD_NS;
+  endtask
+
+  // What an access to CMD_LIMIT or STATUS tells the bench, and what it must show. An access
+  // overlapped by rst_n or BIST is left out, since the clear sets CMD_LIMIT to 0 anyway.
+  task automatic end_limit_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                  input apb_result_t result, input bit disturbed);
+    if (write && address == ADDR_CMD_LIMIT) begin
+      limit_writing = 1'b0;
+      if (result == APB_OKAY && !disturbed) begin
+        limit_value = limit_written;
+        limit_unsure = 1'b0;
+        limited_clear_start = apb_start_time;
+        limited_clear_end = apb_end_time;
+        while (limited_times.size() != 0 && limited_times[0] <= limited_clear_start)
+          void'(limited_times.pop_front());
+      end
+      else if (result == APB_ABORTED && !disturbed) begin
+        limit_other = limit_written;
+        limit_unsure = (limit_written !== limit_value);
+        limited_clear_end = apb_end_time;
+      end
+      else
+        limited_clear_end = apb_end_time;
+    end
+    if (!write && address == ADDR_CMD_LIMIT && result == APB_OKAY && !disturbed) begin
+      if (limit_unsure && data === limit_other) begin
+        limit_value = limit_other;
+        limit_unsure = 1'b0;
+      end
+      if (data !== limit_value && !(limit_unsure && data === limit_other))
+        fail($sformatf("CMD_LIMIT reads %h, last written %h", data, limit_value));
+      limit_unsure = 1'b0;
+    end
+    if (!write && address == ADDR_STATUS && result == APB_OKAY && !disturbed) begin
+      limited_must = 1'b0;
+      limited_may = 1'b0;
+      foreach (limited_times[i]) begin
+        if (limited_times[i] > limited_clear_end && limited_times[i] < apb_start_time)
+          limited_must = 1'b1;
+        if (limited_times[i] > limited_clear_start && limited_times[i] < apb_end_time)
+          limited_may = 1'b1;
+      end
+      if (limited_must && data[4] !== 1'b1)
+        fail($sformatf("STATUS %h: LIMITED is clear although a limited beat was accepted after the last write to CMD_LIMIT", data));
+      if (!limited_may && data[4] !== 1'b0)
+        fail($sformatf("STATUS %h: LIMITED is set although no limited beat was accepted since the last clear", data));
+    end
+  endtask
+
+  task automatic check_limited(input bit want, input string what);
+    logic [31:0] data;
+    read_ok(ADDR_STATUS, data, what);
+    if (limited_must != want || limited_may != want)
+      fail($sformatf("%s: the bench cannot tell LIMITED here (a limited beat met the last write)", what));
+    if (data[4] !== want)
+      fail($sformatf("%s: LIMITED is %b, expected %b", what, data[4], want));
+  endtask
+
+  task automatic write_limit(input logic [31:0] data, input string what);
+    write_expect(ADDR_CMD_LIMIT, data, APB_OKAY, what);
+  endtask
 
   always @(negedge presetn)
     preset_events++;
@@ -604,6 +839,9 @@ module islay_wfc_tb;
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output apb_result_t result);
     int events_at_start;
+    int rst_at_start;
+    int bist_at_start;
+    bit bist_en_at_start;
     int waits;
     bit refused_during;
     if ($realtime != pclk_drive_time)
@@ -612,6 +850,9 @@ module islay_wfc_tb;
       @(pclk_drive);
     apb_busy = 1'b1;
     events_at_start = preset_events;
+    rst_at_start = rst_events;
+    bist_at_start = bist_exits;
+    bist_en_at_start = bist_en;
     apb_start_time = $realtime;
     waits = 0;
     refused_during = core_refuses_apb($realtime);
@@ -620,6 +861,8 @@ module islay_wfc_tb;
     pwrite = write;
     paddr = address;
     pwdata = write ? write_data : 32'h0;
+    if (write && address == ADDR_CMD_LIMIT)
+      begin_limit_write(write_data);
     @(pclk_drive);
     if (preset_events == events_at_start) begin
       penable = 1'b1;
@@ -644,6 +887,8 @@ module islay_wfc_tb;
       result = APB_ABORTED;
       apb_end_time = $realtime;
       apb_busy = 1'b0;
+      end_limit_access(write, address, read_data, result,
+                       rst_events != rst_at_start || bist_exits != bist_at_start || bist_en || bist_en_at_start);
       return;
     end
     read_data = seen_prdata;
@@ -657,6 +902,8 @@ module islay_wfc_tb;
     if (result == APB_OKAY && (refused_during || core_refuses_apb($realtime)))
       fail($sformatf("APB %s of 0x%04h completed with OKAY although the core was in reset, clearing or in BIST during it",
                      pick(write, "write", "read"), address));
+    end_limit_access(write, address, read_data, result,
+                     rst_events != rst_at_start || bist_exits != bist_at_start || bist_en || bist_en_at_start);
 
     // the ready flag is low for the whole access, so the answer is pslverr with no wait
     if (core_refuses_apb(apb_start_time) && core_refuses_apb(apb_start_time + 6.0 * PCLK_PERIOD_NS)
@@ -879,11 +1126,12 @@ module islay_wfc_tb;
     @(posedge clk);
   endtask
 
-  task automatic check_status(input logic [3:0] want, input string what);
+  // Bits 3:0 and LIMITED (bit 4); bits 31:5 read zero
+  task automatic check_status(input logic [4:0] want, input string what);
     logic [31:0] data;
     read_ok(ADDR_STATUS, data, what);
-    if (data[3:0] !== want)
-      fail($sformatf("%s: STATUS[3:0] is %b, expected %b", what, data[3:0], want));
+    if (data !== {27'd0, want})
+      fail($sformatf("%s: STATUS is %h, expected %h", what, data, {27'd0, want}));
   endtask
 
   task automatic check_registers_after_reset(input string what);
@@ -892,6 +1140,7 @@ module islay_wfc_tb;
     read_expect(ADDR_FRAMES, 32'h0, what);
     read_expect(ADDR_SATURATION, 32'h0, what);
     read_expect(ADDR_FRAMING, 32'h0, what);
+    read_expect(ADDR_CMD_LIMIT, limit_value, what);
   endtask
 
   task automatic check_latency_register(input longint measured, input string what);
@@ -1007,6 +1256,18 @@ module islay_wfc_tb;
   // ---------------------------------------------------------------------------------------------
   // saturated
 
+  // Writes CMD_LIMIT while the given output frame is leaving, once it has sent the given
+  // number of beats, reads it back at once, and checks that the frame was still leaving
+  task automatic write_during_frame(input int frame, input int beats, input logic [31:0] data);
+    string what;
+    what = $sformatf("CMD_LIMIT write of %h during output frame %0d", data, frame);
+    wait (frames_out == frame && out_beat >= beats);
+    write_limit(data, what);
+    read_expect(ADDR_CMD_LIMIT, data & CMD_LIMIT_BITS, what);
+    if (frames_out != frame)
+      fail($sformatf("%s: the frame ended before the write and its read-back did", what));
+  endtask
+
   task automatic test_saturated();
     localparam int FRAMES = 4;
     longint interval;
@@ -1017,16 +1278,39 @@ module islay_wfc_tb;
     load_expected("smoke", "00", 0);
     load_gain_file("smoke", "gains.hex", 0);
     require_unity_gains("smoke");
+    load_limited_expected("limit", 0, 32'h8000_7FFF, 1);
     power_on_reset();
     load_gain_table(0, "smoke gains");
 
-    for (int f = 0; f < FRAMES; f++)
-      expect_frame(0);
-    for (int f = 0; f < FRAMES; f++) begin
-      activity = $sformatf("saturated frame %0d", f);
-      send_frame(0);
-    end
+    // Frame 0 runs with LIMIT 1 but ENABLE 0, frame 1 with LIMIT 0x7FFF, which turns the
+    // smoke frame's -32768 samples into -32767, and frames 2 and 3 with ENABLE 0 again.
+    // Each value is written while the frame before is leaving. Frame 1's beats after the
+    // write set LIMITED again, and only a second write after the frame clears it.
+    write_limit(32'h0000_0001, "ENABLE 0 and LIMIT 1 before the saturated frames");
+    expect_frame(0);
+    expect_frame(1);
+    expect_frame(0);
+    expect_frame(0);
+    fork
+      for (int f = 0; f < FRAMES; f++) begin
+        activity = $sformatf("saturated frame %0d", f);
+        send_frame(0);
+      end
+      begin
+        write_during_frame(0, 100, 32'h8000_7FFF);
+        wait (frames_out == 1);
+        check_limited(1'b0, "after frame 0, which kept ENABLE 0");
+        write_during_frame(1, 300, 32'h0000_7FFF);
+        wait (frames_out == 2);
+        check_limited(1'b1, "after frame 1, limited at 0x7FFF");
+        wait (frames_out == 3);
+        check_limited(1'b1, "after frame 2, which the limit left alone");
+        write_limit(32'h0000_7FFF, "CMD_LIMIT written again with its own value");
+        check_limited(1'b0, "after a write of the value CMD_LIMIT held");
+      end
+    join
     wait_frames_done("saturated output");
+    check_limited(1'b0, "after frame 3");
 
     interval = 0;
     for (int f = 1; f < FRAMES; f++) begin
@@ -1076,9 +1360,22 @@ module islay_wfc_tb;
         ready_stall = 1'b1;
         repeat (STALL_CYCLES) @(posedge clk);
         ready_stall = 1'b0;
+
+        // The second frame's beat 0 is held while CMD_LIMIT is written. It has already
+        // left, so the frame keeps ENABLE 0 and its -32768 samples.
+        wait (frames_out == 1);
+        ready_stall = 1'b1;
+        wait (seen_out_valid && frame_open);
+        repeat (20) @(posedge clk);
+        write_limit(32'h8000_7FFF, "CMD_LIMIT write while beat 0 of the second frame is held");
+        read_expect(ADDR_CMD_LIMIT, 32'h8000_7FFF, "CMD_LIMIT while beat 0 is held");
+        if (out_beat != 0 || frames_out != 1)
+          fail("beat 0 of the second frame was accepted while out_ready was held low");
+        ready_stall = 1'b0;
       end
     join
     wait_frames_done("backpressure output");
+    check_limited(1'b0, "after the second frame, limited with the value held before the write");
     read_expect(ADDR_FRAMES, 32'd2, "after the backpressure frames");
     model_saturation("smoke", "00", saturation);
     check_saturation(2 * saturation, "after the backpressure frames");
@@ -1156,10 +1453,12 @@ module islay_wfc_tb;
     logic [31:0] data;
     int saturation;
     int modes [4] = '{0, 1023, 1024, 2047};
-    logic [15:0] unmapped [10] = '{16'h0018, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h1000,
+    logic [15:0] unmapped [10] = '{16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0100, 16'h1000,
                                    16'h4000, 16'h7000, 16'h7FF0, 16'h7FFC};
-    logic [15:0] unaligned [10] = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h000D, 16'h8001,
-                                    16'h8002, 16'h800F, 16'hC00B, 16'hFFFF};
+    logic [15:0] unaligned [13] = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h000D, 16'h0019,
+                                    16'h001A, 16'h001B, 16'h8001, 16'h8002, 16'h800F, 16'hC00B, 16'hFFFF};
+    logic [31:0] limit_writes [5] = '{32'h8000_03E8, 32'hFFFF_FFFF, 32'h8000_0000, 32'h7FFF_8000, 32'h0001_0064};
+    logic [31:0] limit_reads [5] = '{32'h8000_03E8, 32'h8000_7FFF, 32'h8000_0000, 32'h0000_0000, 32'h0000_0064};
     watchdog_cycles = 700_000;
     load_stimulus("apbmodes", 0, 0);
     load_expected("apbmodes", "00", 0);
@@ -1193,6 +1492,28 @@ module islay_wfc_tb;
       write_expect(unaligned[i], 32'hA5A5_5A5A, APB_ERROR, "unaligned address");
     end
     read_expect(ADDR_ID, ID_VALUE, "ID after the refused accesses");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after the refused accesses");
+
+    // CMD_LIMIT keeps bits 31 and 14:0, the rest read zero
+    activity = "CMD_LIMIT register";
+    for (int i = 0; i < 32; i++) begin
+      write_limit(32'h1 << i, "CMD_LIMIT walking one");
+      read_expect(ADDR_CMD_LIMIT, (32'h1 << i) & CMD_LIMIT_BITS, $sformatf("CMD_LIMIT after writing bit %0d", i));
+    end
+    foreach (limit_writes[i]) begin
+      write_limit(limit_writes[i], "CMD_LIMIT example");
+      read_expect(ADDR_CMD_LIMIT, limit_reads[i], $sformatf("CMD_LIMIT after writing %h", limit_writes[i]));
+    end
+    write_limit(32'h8000_5A5A, "CMD_LIMIT before its neighbours are written");
+    foreach (unaligned[i])
+      if (unaligned[i][15:2] == ADDR_CMD_LIMIT[15:2])
+        write_expect(unaligned[i], 32'h0000_0000, APB_ERROR, "unaligned address next to CMD_LIMIT");
+    write_expect(16'h001C, 32'h0000_0000, APB_ERROR, "address after CMD_LIMIT");
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "SATURATION beside CMD_LIMIT");
+    write_expect(ADDR_FRAMING, 32'h0, APB_OKAY, "FRAMING beside CMD_LIMIT");
+    write_expect(ADDR_LATENCY, 32'h0, APB_ERROR, "LATENCY beside CMD_LIMIT");
+    read_expect(ADDR_CMD_LIMIT, 32'h8000_5A5A, "CMD_LIMIT after writes to other addresses");
+    check_status(4'b0001, "STATUS after CMD_LIMIT writes");
 
     // gain records at both ends of both macro pairs
     activity = "gain records of modes 0, 1023, 1024, 2047";
@@ -1267,7 +1588,9 @@ module islay_wfc_tb;
     write_expect(gain_address(7, 3), 32'h0, APB_ERROR, "repeated word 3 of mode 7");
     check_gain_record(7, record, "mode 7 after a repeated word 3");
 
-    // the whole table, then a frame that depends on mode (63, 31)
+    // the whole table, then a frame that depends on mode (63, 31), with LIMIT 1 but ENABLE 0
+    write_limit(32'h7FFF_0001, "LIMIT 1 with ENABLE 0 before the apbmodes frame");
+    read_expect(ADDR_CMD_LIMIT, 32'h0000_0001, "CMD_LIMIT before the apbmodes frame");
     load_gain_table(0, "apbmodes gains");
     foreach (modes[i])
       check_gain_record(modes[i], gains_a[modes[i]], "apbmodes record after the full load");
@@ -1317,7 +1640,7 @@ module islay_wfc_tb;
     string line;
     int value;
     value = -1;
-    fd = $fopen($sformatf("tests/cases/%s/case.txt", case_name), "r");
+    fd = $fopen($sformatf("%s/%s/case.txt", cases_dir, case_name), "r");
     if (fd == 0)
       return -1;
     while (!$feof(fd) && value < 0) begin
@@ -1334,7 +1657,7 @@ module islay_wfc_tb;
   task automatic model_saturation(input string case_name, input string tag, output int count);
     count = case_fact(case_name, {"saturation ", tag});
     if (count < 0)
-      fail($sformatf("tests/cases/%s/case.txt gives no saturation count for frame %s", case_name, tag));
+      fail($sformatf("%s/%s/case.txt gives no saturation count for frame %s", cases_dir, case_name, tag));
   endtask
 
   task automatic check_saturation(input int want, input string what);
@@ -1484,6 +1807,7 @@ module islay_wfc_tb;
     end
     if (random_below(2) == 1)
       write_expect(ADDR_FRAMING, random_word(), APB_OKAY, "random FRAMING write");
+    write_limit({1'b1, 16'h0, 15'(written[0] * 13 + 1)}, "CMD_LIMIT before rst_n");
     in_gap_percent = random_below(40);
     ready_mode = READY_RANDOM;
     ready_percent = 30 + random_below(70);
@@ -1503,7 +1827,9 @@ module islay_wfc_tb;
         traffic_stop = 1'b1;
       end
     join
+    write_expect(ADDR_CMD_LIMIT, 32'h8000_0123, APB_ERROR, "CMD_LIMIT write during the clear after rst_n");
     wait_core_ready("after rst_n during input");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after rst_n during input");
     foreach (written[i])
       check_gain_record(written[i], 128'h0, "random record after rst_n");
     // the frame offered through the reset may already be in the engine, so STATUS and SATURATION can move
@@ -1514,6 +1840,7 @@ module islay_wfc_tb;
 
     // rst_n alone while a frame goes out and the next comes in
     activity = "rst_n alone during output";
+    write_limit(32'h8000_7FFF, "CMD_LIMIT before rst_n during output");
     expect_frame(ZERO);
     send_frame(DATA);
     send_frame_in_background(DATA);
@@ -1524,12 +1851,14 @@ module islay_wfc_tb;
     expect_frame(ZERO);
     restart_frame(DATA);
     wait_core_ready("after rst_n during output");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after rst_n during output");
     wait_frames_done("frame offered through rst_n during output");
     read_expect(ADDR_FRAMES, 32'd1, "FRAMES after rst_n during output");
 
     // presetn alone in the last word of a record while a frame goes through; the record has
     // R1 = R2 = 0, so it cannot change the frame's all-zero commands
     activity = "presetn alone during a gain write";
+    write_limit(32'h8000_2222, "CMD_LIMIT before presetn alone");
     expect_frame(ZERO);
     send_frame_in_background(DATA);
     mode = random_below(MODES);
@@ -1546,6 +1875,7 @@ module islay_wfc_tb;
       end
     join
     first_accesses_after_apb_reset("presetn alone during a gain write");
+    read_expect(ADDR_CMD_LIMIT, 32'h8000_2222, "CMD_LIMIT after presetn alone");
     read_gain_record(mode, seen, "record cut by presetn");
     if (seen !== record && seen !== gain_model[mode])
       fail($sformatf("the write cut by presetn left mode %0d as %h, neither the old %h nor the new %h",
@@ -1583,6 +1913,7 @@ module islay_wfc_tb;
     wait_core_ready("after both resets");
     for (int i = 0; i < 4; i++)
       read_expect(ADDR_ID, ID_VALUE, "accesses after the ready flag rose");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after both resets");
     wait_frames_done("frame offered through both resets");
 
     // a correct frame with gains reloaded
@@ -1606,6 +1937,8 @@ module islay_wfc_tb;
     localparam int POSITIONS = 12;
     real write_time;
     real read_time;
+    real limit_time;
+    logic [31:0] limit;
     logic [127:0] record;
     logic [127:0] probe;
     logic [127:0] seen;
@@ -1628,30 +1961,45 @@ module islay_wfc_tb;
     write_time = apb_end_time - apb_start_time;
     read_expect(ADDR_ID, ID_VALUE, "timing probe");
     read_time = apb_end_time - apb_start_time;
-    $display("cdc: an undisturbed write takes %0.1f ns and a read %0.1f ns", write_time, read_time);
+    write_limit(32'h8000_5A5A, "timing probe");
+    limit_time = apb_end_time - apb_start_time;
+    $display("cdc: an undisturbed write takes %0.1f ns, a read %0.1f ns and a CMD_LIMIT write %0.1f ns",
+             write_time, read_time, limit_time);
 
+    // Kinds 4 and 5 cut a CMD_LIMIT write. Before every case CMD_LIMIT gets a value if a
+    // reset has cleared it, and presetn must leave that value.
     case_index = 0;
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 6; kind++) begin
       bit core;
       bit write;
-      core = (kind < 2);
-      write = (kind % 2 == 0);
+      bit limit_write;
+      core = (kind < 2 || kind == 4);
+      write = (kind % 2 == 0 || kind == 5);
+      limit_write = (kind >= 4);
       for (int position = 0; position < POSITIONS; position++) begin
         real offset;
+        real access_time;
         string what;
-        what = $sformatf("%s alone at position %0d of an APB %s", pick(core, "rst_n", "presetn"), position, pick(write, "write", "read"));
+        what = $sformatf("%s alone at position %0d of an APB %s", pick(core, "rst_n", "presetn"), position,
+                         pick(limit_write, "CMD_LIMIT write", pick(write, "write", "read")));
         activity = what;
-        offset = (position + random_below(1000) / 1000.0) * ((write ? write_time : read_time) + PCLK_PERIOD_NS) / POSITIONS;
+        access_time = limit_write ? limit_time : write ? write_time : read_time;
+        offset = (position + random_below(1000) / 1000.0) * (access_time + PCLK_PERIOD_NS) / POSITIONS;
         mode = (2 + 173 * case_index) % MODES;
         case_index++;
         old_record = gain_model[mode];
         record = random_record();
-        if (write)
+        if (limit_value == 32'h0)
+          write_limit({1'b1, 16'h0, 15'(case_index * 331)}, $sformatf("%s, CMD_LIMIT before", what));
+        limit = {1'b1, 16'h0, 15'(case_index * 977)};
+        if (write && !limit_write)
           for (int w = 0; w < 3; w++)
             write_expect(gain_address(mode, w), record_word(record, w), APB_OKAY, what);
         fork
           begin
-            if (write)
+            if (limit_write)
+              apb_write(ADDR_CMD_LIMIT, limit, result);
+            else if (write)
               apb_write(gain_address(mode, 3), record_word(record, 3), result);
             else
               apb_read(ADDR_ID, data, result);
@@ -1669,10 +2017,18 @@ module islay_wfc_tb;
 
         if (core) begin
           wait_core_ready(what);
+          read_expect(ADDR_CMD_LIMIT, 32'h0, $sformatf("%s, CMD_LIMIT after the clear", what));
           check_gain_record(mode, 128'h0, $sformatf("%s, record after the clear", what));
+        end
+        else if (limit_write) begin
+          first_accesses_after_apb_reset(what);
+          read_ok(ADDR_CMD_LIMIT, data, what);
+          if (result == APB_OKAY && data !== limit)
+            fail($sformatf("%s: the write completed but CMD_LIMIT reads %h, expected %h", what, data, limit));
         end
         else begin
           first_accesses_after_apb_reset(what);
+          read_expect(ADDR_CMD_LIMIT, limit_value, $sformatf("%s, CMD_LIMIT after presetn", what));
           if (write) begin
             read_gain_record(mode, seen, what);
             if (result == APB_OKAY && seen !== record)
@@ -1689,6 +2045,7 @@ module islay_wfc_tb;
         write_gain_record(probe_mode, probe, $sformatf("%s, new probe record", what));
         check_gain_record(probe_mode, probe, $sformatf("%s, new probe record", what));
         read_expect(ADDR_ID, ID_VALUE, $sformatf("%s, ID", what));
+        read_expect(ADDR_CMD_LIMIT, limit_value, $sformatf("%s, CMD_LIMIT", what));
       end
     end
     check_whole_gain_table("gain table after the presetn cases");
@@ -1779,6 +2136,7 @@ module islay_wfc_tb;
     load_stimulus("zero", 0, ZERO);
     load_expected("zero", "00", ZERO);
     power_on_reset();
+    write_limit(32'h8000_4321, "CMD_LIMIT before BIST");
 
     // BIST entered while idle, a frame offered during it
     enter_bist_while_idle("BIST while idle");
@@ -1789,6 +2147,8 @@ module islay_wfc_tb;
     for (int w = 0; w < 4; w++)
       write_expect(gain_address(300, w), 32'h1234_5678, APB_ERROR, "gain write during BIST");
     read_refused(ADDR_STATUS, "STATUS during BIST");
+    write_expect(ADDR_CMD_LIMIT, 32'h8000_1111, APB_ERROR, "CMD_LIMIT write during BIST");
+    read_refused(ADDR_CMD_LIMIT, "CMD_LIMIT during BIST");
     wait_bist_done("BIST while idle");
     check_bist_length("BIST entered while idle");
     if (in_beats_sent != 0)
@@ -1797,7 +2157,9 @@ module islay_wfc_tb;
     if (seen_bist_fail !== 1'b0 || seen_bist_done !== 1'b1)
       fail("bist_done or bist_fail changed while bist_en stayed high");
     leave_bist("leaving BIST");
+    write_expect(ADDR_CMD_LIMIT, 32'h8000_2222, APB_ERROR, "CMD_LIMIT write during the clear after BIST");
     wait_core_ready("after BIST");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after BIST");
     check_gain_record(300, 128'h0, "gain record refused during BIST");
     wait_frames_done("frame after BIST with no gains");
     read_expect(ADDR_FRAMES, 32'd1, "FRAMES after the frame that waited for BIST");
@@ -1821,6 +2183,7 @@ module islay_wfc_tb;
 
     // BIST requested while a frame is in the engine
     activity = "BIST requested during a frame";
+    write_limit(32'h8000_0000, "CMD_LIMIT before BIST during a frame");
     expect_frame(ZERO);
     send_frame(ZERO);
     repeat (200) @(posedge clk);
@@ -1878,6 +2241,7 @@ module islay_wfc_tb;
       if (landed[i])
         first_landed = i;
     repeat (2 * CLEAR_CYCLES) @(posedge clk);
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after BIST during a frame");
     for (int i = 0; i < attempts; i++)
       check_gain_record(attempt_modes[i], gain_model[attempt_modes[i]],
                         pick(landed[i], "record accepted after BIST, later", "record refused during the clear"));
@@ -2034,9 +2398,269 @@ module islay_wfc_tb;
     read_expect(ADDR_FRAMES, frames, $sformatf("FRAMES after the %s frames", case_name));
   endtask
 
+  // Timed CMD_LIMIT writes. Every one has its setup edge at the same phase of clk, chosen so
+  // that the pclk edges of the access stay clear of clk edges, so each reaches CMD_LIMIT the
+  // same number of clk edges after its setup edge.
+  localparam real PHASE_TOLERANCE_NS = 0.15;
+  real limit_phase = 0.0;
+  int limit_reach = -1;
+
+  // Rising clk edge n comes at (n - 0.5) periods
+  function automatic longint clk_edge_before(input realtime moment);
+    return longint'($floor(moment / clk_period_ns + 0.5));
+  endfunction
+
+  function automatic real clk_phase(input realtime moment);
+    return moment - (real'(clk_edge_before(moment)) - 0.5) * clk_period_ns;
+  endfunction
+
+  function automatic real phase_distance(input real first, input real second);
+    real distance;
+    distance = (first > second) ? first - second : second - first;
+    if (distance > clk_period_ns / 2.0)
+      distance = clk_period_ns - distance;
+    return distance;
+  endfunction
+
+  function automatic real quiet_phase();
+    real best;
+    real best_margin;
+    best = 0.0;
+    best_margin = -1.0;
+    for (int i = 0; i < 1000; i++) begin
+      real phase;
+      real margin;
+      phase = clk_period_ns * i / 1000.0;
+      margin = clk_period_ns;
+      for (int k = 0; k < 14; k++) begin
+        real offset;
+        offset = phase_distance(phase + k * PCLK_PERIOD_NS - clk_period_ns * $floor((phase + k * PCLK_PERIOD_NS) / clk_period_ns), 0.0);
+        if (offset < margin)
+          margin = offset;
+      end
+      if (margin > best_margin) begin
+        best_margin = margin;
+        best = phase;
+      end
+    end
+    return best;
+  endfunction
+
+  // Returns at the pclk drive point whose next edge, the setup edge of an access started
+  // there, has the chosen phase
+  task automatic wait_limit_phase(output realtime setup_edge);
+    forever begin
+      @(pclk_drive);
+      setup_edge = pclk_edge_time + PCLK_PERIOD_NS;
+      if (phase_distance(clk_phase(setup_edge), limit_phase) < PHASE_TOLERANCE_NS)
+        return;
+    end
+  endtask
+
+  // While a frame limited in every beat waits at the port, each probe writes CMD_LIMIT and
+  // lets exactly one beat through, at clk edge j after the setup edge's, then reads LIMITED.
+  // The beat sets LIMITED only if it comes after the edge at which the write reached CMD_LIMIT,
+  // since the clear wins at that edge, so the first j that leaves LIMITED set is one past it.
+  task automatic find_limit_reach();
+    localparam int PROBES = 41;
+    logic [31:0] values [3] = '{32'h8000_5690, 32'h0000_0000, 32'h8000_0000};
+    bit outcome [PROBES];
+    longint setup_clk [PROBES];
+    realtime setup_time [PROBES];
+    realtime ready_time [PROBES];
+    realtime setup_edge;
+    realtime reach_time;
+    logic [31:0] data;
+    apb_result_t result;
+    int beats_before;
+    int first_set;
+    string pattern;
+    activity = "timing CMD_LIMIT writes against single accepted beats";
+    limit_phase = quiet_phase();
+    for (int j = 0; j < PROBES; j++) begin
+      beats_before = out_beat;
+      wait_limit_phase(setup_edge);
+      setup_time[j] = setup_edge;
+      setup_clk[j] = clk_edge_before(setup_edge);
+      ready_pulse_edge = setup_clk[j] + j;
+      apb_write(ADDR_CMD_LIMIT, values[j % 3], result);
+      if (result != APB_OKAY)
+        fail($sformatf("timed CMD_LIMIT write %0d gave %s", j, result_name(result)));
+      ready_time[j] = apb_end_time - 1.25 * PCLK_PERIOD_NS;
+      while (cycle <= ready_pulse_edge)
+        @(posedge clk);
+      if (out_beat != beats_before + 1)
+        fail($sformatf("timed CMD_LIMIT write %0d: %0d beats accepted around it instead of one", j, out_beat - beats_before));
+      read_ok(ADDR_STATUS, data, $sformatf("LIMITED after timed CMD_LIMIT write %0d", j));
+      outcome[j] = data[4];
+    end
+    ready_pulse_edge = -1;
+
+    first_set = -1;
+    pattern = "";
+    for (int j = 0; j < PROBES; j++) begin
+      pattern = {pattern, outcome[j] ? "1" : "0"};
+      if (outcome[j] && first_set < 0)
+        first_set = j;
+    end
+    $display("limit: LIMITED after a beat at clk edge j = 0..%0d after the setup edge's: %s", PROBES - 1, pattern);
+    if (first_set < 1)
+      fail($sformatf("LIMITED after timed writes is %s, expected a run of 0 and then only 1", pattern));
+    for (int j = first_set; j < PROBES; j++)
+      if (!outcome[j])
+        fail($sformatf("LIMITED after timed writes is %s, expected a run of 0 and then only 1", pattern));
+    limit_reach = first_set - 1;
+    reach_time = (real'(setup_clk[first_set] + limit_reach) - 0.5) * clk_period_ns;
+    $display("limit: setup edges %0.2f ns after a clk edge reach CMD_LIMIT %0d clk edges later, %0.1f ns after the setup edge and %0.1f ns before pready",
+             limit_phase, limit_reach, reach_time - setup_time[first_set], ready_time[first_set] - reach_time);
+    if (reach_time - setup_time[first_set] < LIMIT_REACH_AFTER_SETUP * clk_period_ns - 0.01)
+      fail($sformatf("a CMD_LIMIT write reached the register %0.1f ns after its setup edge, less than %0d clk cycles",
+                     reach_time - setup_time[first_set], LIMIT_REACH_AFTER_SETUP));
+    if (ready_time[first_set] - reach_time < LIMIT_REACH_BEFORE_READY * clk_period_ns - 0.01)
+      fail($sformatf("a CMD_LIMIT write reached the register %0.1f ns before pready rose, less than %0d clk cycles",
+                     ready_time[first_set] - reach_time, LIMIT_REACH_BEFORE_READY));
+  endtask
+
+  // Sends a frame into the idle engine so that its edge F comes limit_reach + margin edges
+  // after the clk edge of a timed write's setup edge, so that the write reaches CMD_LIMIT at
+  // edge F - margin, and makes that write
+  task automatic send_frame_meeting_limit_write(input int slot, input logic [31:0] data, input int margin, input string what);
+    realtime setup_edge;
+    longint setup_clk;
+    longint start;
+    longint frame_edge;
+    apb_result_t result;
+    activity = what;
+    setup_edge = pclk_edge_time;
+    forever begin
+      setup_edge += PCLK_PERIOD_NS;
+      setup_clk = clk_edge_before(setup_edge);
+      frame_edge = setup_clk + limit_reach + margin;
+      start = frame_edge - FRAME_LATENCY;
+      if (start > cycle + 16 && phase_distance(clk_phase(setup_edge), limit_phase) < PHASE_TOLERANCE_NS)
+        break;
+    end
+    while (cycle < start)
+      @(clk_drive);
+    send_frame(slot);
+    if (last_in_cycle != start + BEATS)
+      fail($sformatf("%s: the last input beat went in at clk edge %0d instead of %0d", what, last_in_cycle, start + BEATS));
+    do
+      @(pclk_drive);
+    while (pclk_edge_time + PCLK_PERIOD_NS < setup_edge - 0.01);
+    if (phase_distance(pclk_edge_time + PCLK_PERIOD_NS, setup_edge) > 0.01)
+      fail($sformatf("%s: no pclk edge at %0.3f ns", what, setup_edge));
+    apb_write(ADDR_CMD_LIMIT, data, result);
+    if (result != APB_OKAY)
+      fail($sformatf("%s: the write gave %s", what, result_name(result)));
+    wait (frame_open);
+    if (frame_start_edge != frame_edge)
+      fail($sformatf("%s: out_valid rose with beat 0 after clk edge %0d, expected %0d", what, frame_start_edge, frame_edge));
+  endtask
+
+  // Limited frames with unity gains: the smoke frame at LIMIT 0 and 0x5690, the clipped tip
+  // at 0x7FFF, which it meets exactly, the frame just under 0x7F7E, and LIMITED through BIST
+  task automatic run_limited_frames(input int frames_before);
+    localparam int SMOKE = 5;
+    localparam int TIP = 6;
+    localparam int UNDER = 7;
+    localparam int SMOKE_ZERO = 5;
+    localparam int SMOKE_MIDDLE = 6;
+    localparam int TIP_TOP = 7;
+    localparam int TIP_ZERO = 8;
+    localparam int UNDER_LIMITED = 9;
+    int saturation;
+    int tip_saturation;
+    int under_saturation;
+    logic [31:0] data;
+    load_gain_file("limit", "gains.hex", 0);
+    require_unity_gains("limit");
+    load_gain_table(0, "limit gains");
+    load_stimulus("limit", 0, SMOKE);
+    load_stimulus("limit", 1, TIP);
+    load_stimulus("limit", 2, UNDER);
+    load_limited_expected("limit", 0, 32'h8000_0000, SMOKE_ZERO);
+    load_limited_expected("limit", 0, 32'h8000_5690, SMOKE_MIDDLE);
+    load_limited_expected("limit", 1, 32'h8000_7FFF, TIP_TOP);
+    load_limited_expected("limit", 1, 32'h8000_0000, TIP_ZERO);
+    load_limited_expected("limit", 2, 32'h8000_7F7E, UNDER_LIMITED);
+    model_saturation("limit", "00", saturation);
+    model_saturation("limit", "01", tip_saturation);
+    model_saturation("limit", "02", under_saturation);
+
+    // LIMIT 0: the smoke frame leaves as zeros. Its beat 0 waits with out_ready low, which
+    // must not move edge F, and the timed writes pass its beats one at a time.
+    activity = "smoke frame at LIMIT 0";
+    write_limit(32'h8000_0000, "LIMIT 0");
+    check_limited(1'b0, "after writing LIMIT 0");
+    ready_stall = 1'b1;
+    expect_frame(SMOKE_ZERO);
+    send_frame(SMOKE);
+    wait (frame_open);
+    if (frame_start_edge != last_in_cycle + FRAME_LATENCY - BEATS)
+      fail($sformatf("out_valid rose with beat 0 %0d clk edges after the last input beat with out_ready low, expected %0d",
+                     frame_start_edge - last_in_cycle, FRAME_LATENCY - BEATS));
+    find_limit_reach();
+    ready_stall = 1'b0;
+    wait_frames_done("smoke frame at LIMIT 0");
+    check_limited(1'b1, "after the smoke frame at LIMIT 0");
+    check_saturation(saturation, "after the smoke frame at LIMIT 0");
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
+
+    // 0x7FFF leaves the clipped tip's +-32767 alone. The write of LIMIT 0 that reaches
+    // CMD_LIMIT at edge F - 1 applies only from the next frame.
+    write_limit(32'h8000_7FFF, "LIMIT 0x7FFF");
+    check_limited(1'b0, "after writing LIMIT 0x7FFF");
+    expect_either_frame(TIP_TOP, TIP_ZERO);
+    send_frame_meeting_limit_write(TIP, 32'h8000_0000, LIMIT_FRAME_EDGE - 1, "clipped tip, LIMIT 0 written at edge F - 1");
+    wait_frames_done("clipped tip at 0x7FFF");
+    check_frame_latency(last_frame_latency(), "clipped tip at 0x7FFF");
+    if (out_choice[out_choice.size() - 1] != 1)
+      fail("the clipped tip took LIMIT 0, written at edge F - 1, instead of 0x7FFF");
+    check_limited(1'b0, "after the clipped tip at 0x7FFF");
+    check_saturation(tip_saturation, "after the clipped tip at 0x7FFF");
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
+
+    // 0x5690, written to reach CMD_LIMIT at edge F - 2, applies to the smoke frame
+    expect_either_frame(SMOKE_ZERO, SMOKE_MIDDLE);
+    send_frame_meeting_limit_write(SMOKE, 32'h8000_5690, LIMIT_FRAME_EDGE, "smoke frame, LIMIT 0x5690 written at edge F - 2");
+    wait_frames_done("smoke frame at 0x5690");
+    check_frame_latency(last_frame_latency(), "smoke frame at 0x5690");
+    if (out_choice[out_choice.size() - 1] != 2)
+      fail("the smoke frame kept LIMIT 0 although 0x5690 reached CMD_LIMIT at edge F - 2");
+    check_limited(1'b1, "after the smoke frame at 0x5690");
+    check_saturation(saturation, "after the smoke frame at 0x5690");
+    write_expect(ADDR_SATURATION, 32'h0, APB_OKAY, "clearing SATURATION");
+    check_limited(1'b1, "LIMITED after a SATURATION write");
+
+    // Every lane carries values of both signs just under 0x7F7E at each of its set bits, so a
+    // compare that ignored the lower bits at one of them would limit some of them. Two rows
+    // and their negatives lie over the limit.
+    write_limit(32'h8000_7F7E, "LIMIT 0x7F7E");
+    check_limited(1'b0, "after writing LIMIT 0x7F7E");
+    expect_frame(UNDER_LIMITED);
+    send_frame(UNDER);
+    wait_frames_done("frame under 0x7F7E");
+    check_frame_latency(last_frame_latency(), "frame under 0x7F7E");
+    check_limited(1'b1, "after the frame under 0x7F7E");
+    check_saturation(under_saturation, "after the frame under 0x7F7E");
+    read_expect(ADDR_FRAMES, frames_before + 4, "FRAMES after the limited frames");
+
+    // BIST and its clear zero CMD_LIMIT and leave LIMITED
+    enter_bist_while_idle("BIST with LIMITED set");
+    wait_bist_done("BIST with LIMITED set");
+    leave_bist("leaving BIST with LIMITED set");
+    wait_core_ready("after BIST with LIMITED set");
+    read_expect(ADDR_CMD_LIMIT, 32'h0, "CMD_LIMIT after BIST");
+    check_limited(1'b1, "LIMITED after BIST");
+    write_limit(32'h0000_0000, "CMD_LIMIT after BIST");
+    check_limited(1'b0, "LIMITED after a write of 0");
+    clear_gain_model();
+  endtask
+
   task automatic test_edges();
     int frames;
-    watchdog_cycles = 1_300_000;
+    watchdog_cycles = 1_600_000;
     frames = count_frames("edges");
     if (frames < 4)
       fail($sformatf("the edges case has %0d frames, expected at least four", frames));
@@ -2048,6 +2672,7 @@ module islay_wfc_tb;
     power_on_reset();
     load_gain_table(0, "edges gains");
     run_case_frames("edges", frames);
+    run_limited_frames(frames);
 
     // pairs case, from reset
     frames = count_frames("pairs");
@@ -2070,6 +2695,7 @@ module islay_wfc_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'(seed) * 32'h9E37_79B1 ^ 32'h5BD1_E995;
