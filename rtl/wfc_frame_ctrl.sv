@@ -48,9 +48,13 @@ module wfc_frame_ctrl (
     BIST_LEAVE
   } state_t;
 
-  // Cycles of quiet before BIST is granted. They cover the input register stage and a
-  // gain-table access that was accepted just before core_ready fell (served within 8).
-  localparam logic [4:0] QUIET_CYCLES = 5'd16;
+  // BIST entry timing
+  // A frame whose last beat is taken as the input closes reaches frame_ready by the third
+  // cycle in BIST_QUIET, so core_ready stays high for DRAIN_CYCLES and falls only when no
+  // frame is left. The 12 cycles from the fall to entry cover a gain-table access that
+  // was accepted just before it (served within 8).
+  localparam logic [4:0] DRAIN_CYCLES = 5'd4;
+  localparam logic [4:0] ENTRY_CYCLES = 5'd16;
 
   state_t      state_q;
   logic [4:0]  quiet_q;
@@ -70,6 +74,7 @@ module wfc_frame_ctrl (
   logic [31:0] active_age_q;
   logic [31:0] latency_q;
   logic        processing;
+  logic        draining;
 
   // bist_en synchronizer
   wfc_sync u_sync_bist (
@@ -154,11 +159,15 @@ module wfc_frame_ctrl (
         end
 
         // A frame whose last beat was still in the input register completes here, so it
-        // is processed before entry too
+        // is processed before entry too, and starts as it would from IDLE
         BIST_QUIET: begin
-          if (!bist_sync || frame_ready) begin
+          if (frame_ready) begin
+            fft_start_q   <= 1'b1;
+            fft_inverse_q <= 1'b0;
+            state_q       <= FORWARD;
+          end else if (!bist_sync) begin
             state_q <= IDLE;
-          end else if (quiet_q == QUIET_CYCLES) begin
+          end else if (quiet_q == ENTRY_CYCLES) begin
             frame_release_q <= 1'b1;
             bist_request_q  <= 1'b1;
             state_q         <= BIST_RUN;
@@ -191,6 +200,10 @@ module wfc_frame_ctrl (
   assign processing = (state_q == FORWARD) | (state_q == PREDICT) | (state_q == INVERSE)
                       | (state_q == OUTPUT);
 
+  // Once high, core_ready holds through IDLE between frames and through the drain, so a
+  // BIST request drops it once. It never rises in IDLE while BIST is requested.
+  assign draining = (state_q == IDLE) | ((state_q == BIST_QUIET) & (quiet_q < DRAIN_CYCLES));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_enable_q <= 1'b0;
@@ -198,7 +211,7 @@ module wfc_frame_ctrl (
       engine_busy_q  <= 1'b0;
     end else begin
       input_enable_q <= !bist_sync & (processing | (state_q == IDLE));
-      core_ready_q   <= processing | ((state_q == IDLE) & !bist_sync);
+      core_ready_q   <= processing | ((state_q == IDLE) & !bist_sync) | (core_ready_q & draining);
       engine_busy_q  <= processing;
     end
   end
