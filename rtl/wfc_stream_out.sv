@@ -294,29 +294,31 @@ module wfc_stream_out (
   end
 
   // Command limit
-  // A sample is over the limit when {m, sign} > {LIMIT, 0}, with m the magnitude for a
-  // positive sample and its ones' complement for a negative one, which also takes -32768
-  // to -LIMIT.
+  // A positive sample is over the limit when its low 15 bits exceed LIMIT, and a negative
+  // one when they are at most ~LIMIT, which also takes -32768 to -LIMIT. Both compares
+  // run before the sign selects one, because the sign arrives with the FIFO's late read.
   logic [63:0] next_data;
   logic [63:0] limited_data;
   logic [3:0]  over;
+  logic [14:0] inverted_limit;
   logic [15:0] positive_limit;
   logic [15:0] negative_limit;
-  logic [15:0] bound;
   logic        next_limited;
 
   assign next_data = skid_valid_q ? skid_data_q : take_data;
+  assign inverted_limit = ~frame_limit_q;
   assign positive_limit = {1'b0, frame_limit_q};
   assign negative_limit = 16'd0 - positive_limit;
-  assign bound = {frame_limit_q, 1'b0};
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [15:0] sample;
-      logic [15:0] key;
+      logic        over_positive;
+      logic        over_negative;
       sample = next_data[16*j +: 16];
-      key = {sample[15] ? ~sample[14:0] : sample[14:0], sample[15]};
-      over[j] = frame_limit_enable_q & (key > bound);
+      over_positive = sample[14:0] > frame_limit_q;
+      over_negative = sample[14:0] <= inverted_limit;
+      over[j] = frame_limit_enable_q & (sample[15] ? over_negative : over_positive);
       limited_data[16*j +: 16] = sample;
       if (over[j]) begin
         limited_data[16*j +: 16] = sample[15] ? negative_limit : positive_limit;
