@@ -1,4 +1,5 @@
 # Islay-WFC with the command limit, made as an ECO on release 1.1's routed block
+# It runs at commit 94cef8a. Release 1.2 is built from rtl/ and signed off with islay_wfc.toml.
 include = "signoff/islay_wfc.limits.toml"
 name = "islay_wfc-cmd_limit"
 design = "designs/islay_wfc_cmd_limit.json"

@@ -1,10 +1,15 @@
 Command limit (release 1.2)
 ===========================
 
-``rtl.patch`` adds the command limit of release 1.2 to the release 1.1 RTL. It is applied
-with ``patch -p1`` from the root of a copy of the repository, and rtl/ itself stays at
-release 1.1. The specification's Command limit section describes the design and the
-interface description gives the register and the frame rule.
+These patches, the proofs below and the ECO stage in flow/eco/ made the command limit as a
+functional ECO on release 1.1's routed block. They run at commit 94cef8a, where rtl/ is
+release 1.1's. Release 1.2 is now built from rtl/, which holds the command limit with its
+compare and frame copy written for a full synthesis, so nothing here is run by make or CI.
+
+``rtl.patch`` adds the command limit to the release 1.1 RTL. It is applied with
+``patch -p1`` from the root of a copy of the repository. The specification's Command
+limit section describes the design and the interface description gives the register and
+the frame rule.
 
 * ``wfc_regs``: CMD_LIMIT at 0x0018 (``limit_enable_q``, ``limit_q``), zeroed by
   ``rst_n`` and at the start of every clear, its read, STATUS bit 4, and the write strobe.

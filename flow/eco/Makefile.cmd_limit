@@ -1,4 +1,6 @@
 # Command limit ECO on release 1.1's routed block, run from the project's root
+# It runs at commit 94cef8a. Release 1.2 is built from rtl/, which holds the command limit,
+# so the top-level Makefile no longer includes this file.
 # The frozen RTL, scripts and database stay as they are. The patches in eco/cmd_limit/ are
 # applied to a copy of the sources, which is synthesized with the frozen scripts, and the
 # changed registers' cones are copied into a copy of the release database.

@@ -1,4 +1,6 @@
 # Proofs of the command limit on the patched copy of the sources, run from the project's root
+# It runs at commit 94cef8a, on the patched copy of release 1.1's RTL, and the top-level
+# Makefile no longer includes it.
 # eco-cmd-limit-proofs runs every proof and fails if any one is not passed. Each negative
 # run applies one bad change to a scratch copy, and the proof named beside it must fail
 # with its own verdict line.
