@@ -226,21 +226,16 @@ module wfc_regs #(
   end
 
   // Command limit
-  // The hold is written as AND-OR terms, because synthesis gives an enable or a select on
-  // these 16 flops a clock gate of its own, and the ECO on the routed block adds no gate.
-  logic        limit_load;
-  logic        limit_keep;
-
-  assign limit_load = write_limit & ~clear_start;
-  assign limit_keep = ~write_limit & ~clear_start;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_enable_q <= 1'b0;
       limit_q        <= '0;
-    end else begin
-      limit_enable_q <= (limit_load & req_wdata[31]) | (limit_keep & limit_enable_q);
-      limit_q        <= ({15{limit_load}} & req_wdata[14:0]) | ({15{limit_keep}} & limit_q);
+    end else if (clear_start) begin
+      limit_enable_q <= 1'b0;
+      limit_q        <= '0;
+    end else if (write_limit) begin
+      limit_enable_q <= req_wdata[31];
+      limit_q        <= req_wdata[14:0];
     end
   end
 
