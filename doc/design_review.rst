@@ -5,9 +5,10 @@ The plan was reviewed against the statement of work by reviewers who had no part
 They worked concrete cases through the plan and reported only faults they could show.
 A second review later added six cases, all of which held for the plan as it stood. The
 command limit of release 1.2 was reviewed in the same way before its RTL was written, and
-its cases are in the third table. The specification now contains every fix below. Severity
-is serious where the block would give wrong commands or hang, and minor where a budget or a
-corner case was wrong.
+its cases are in the third table. Faults of the block found after these reviews are in
+the fourth table. The specification now contains every fix below. Severity is serious
+where the block would give wrong commands or hang, and minor where a budget or a corner
+case was wrong.
 
 Testbench runs are named by their ``+test`` name, model tests by their function in
 ``model/test_model.py``.
@@ -158,8 +159,8 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - Gain writes accepted during the clear after BIST were later zeroed by it, and
        the host was told they had succeeded.
      - serious
-     - The ready flag stays low from the BIST request until the clear after BIST has
-       finished.
+     - The ready flag falls before BIST entry and stays low until the clear after BIST
+       has finished.
      - bist (gain writes through the clear after BIST)
    * - S6
      - A write of only word 3 committed the three words left in the holding register
@@ -204,13 +205,14 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - The release 1.2 testbench moves those cases to 0x001C and expects OKAY at 0x0018.
        Its other runs stay as they are. Bit identity with ENABLE at 0 is shown by
        equivalence, not by the testbench alone.
-     - The release 1.1 runs on the patched RTL, where all but ``apb`` pass and ``apb``
-       stops at the read of 0x0018. ``make eco-cmd-limit-proofs`` (38 s): ``u_stream_out``
-       with ENABLE tied to 0 matches release 1.1's at every output and register, and the
-       whole patched block at RTL, with requests for 0x0018 cut on both sides, matches
-       release 1.1 at every output and register while CMD_LIMIT and the frame register
-       stay 0. In ``make eco-cmd-limit-proofs-negative`` each proof fails on its own bad
-       change. No equivalence is run on the ECO's netlist or database.
+     - The release 1.1 runs on release 1.1's RTL with the change, where all but ``apb``
+       pass and ``apb`` stops at the read of 0x0018. The proofs of the change, which run
+       at commit ``94cef8a`` on the same RTL: ``u_stream_out`` with ENABLE tied to 0
+       matches release 1.1's at every output and register, and the whole block at RTL,
+       with requests for 0x0018 cut on both sides, matches release 1.1 at every output
+       and register while CMD_LIMIT and the frame register stay 0. Each proof fails on
+       its own bad change in the negative runs. No proof is run on the RTL as it stands
+       or on a netlist.
    * - C3
      - LIMITED had no rule for a beat limited and loaded before a write but accepted after
        it, or for a frame still leaving when the limit is turned off at beat 300, whose
@@ -231,8 +233,8 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
      - minor
      - The output is min(max(x, -LIMIT), LIMIT) and a sample counts as changed when it
        differs from x, with examples at LIMIT 0, 100 and 0x7FFF. Only ENABLE 0 turns the
-       limit off. The RTL compares the ones' complement magnitude with the sign below it,
-       which needs no absolute value.
+       limit off. The RTL compares the low 15 bits of a sample with LIMIT, or with ~LIMIT
+       for a negative sample, which needs no absolute value.
      - Model check over all 65,536 samples at LIMIT 0, 100 and 0x7FFF, and a testbench
        frame whose commands include -32768 and 32767 at those limits.
    * - C5
@@ -249,29 +251,51 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        loads, over the kit's fanout of 8, and the ECO adds neither gates nor clock
        buffers.
      - serious
-     - No new clock gate. CMD_LIMIT and LIMITED are on ``clk`` and hold through AND-OR
-       terms, the frame register is on ``u_stream_out``'s own gate, which is open at every
-       capture edge, and the limited flag joins the synthesis gate of ``out_data_q``.
-     - The patched synthesis has the 66 clock gates of release 1.1 and the new flops on the
-       clocks listed in the specification. Sign-off's fanout and clock slew checks on the
-       ECO's database.
+     - Release 1.2 is built by the full flow, whose clock tree step drives the loads of
+       every clock gate through a tree with a fanout of at most 8.
+     - Sign-off's fanout and clock slew checks, which the full flow's sign-off of
+       release 1.2 covers.
    * - C7
      - CMD_LIMIT sits beside the APB slave, so the nearest chain segment may be a ``pclk``
        one. A ``clk`` flop stitched in front of a lockup latch, with the deeper ``clk``
        tree, loses a bit in shift.
      - minor
-     - The 34 new flops are all ``clk`` flops and are stitched only between two ``clk``
-       flops, with the eight chains within one flop of each other.
-     - Shift-mode hold at both corners and the scan shift simulation through every chain
-       on the ECO's netlist.
+     - The 34 new flops are all ``clk`` flops. The full flow's scan insertion stitches
+       them with every other flop and puts a lockup latch wherever a chain passes from
+       the ``clk`` tree to the ``pclk`` tree.
+     - Shift-mode hold at both corners and the scan shift simulation through every chain,
+       which the full flow's sign-off of release 1.2 covers.
    * - C8
      - A register stage for the compare would move ``out_valid`` by a cycle even with
        ENABLE at 0 and break the exact latency of 58,629 cycles.
      - minor
      - No register stage. The compare and select sit between the sources of the output
        register and ``out_data_q``.
-     - The release 1.1 ``workload`` run on the patched RTL (58,629 cycles), the release 1.2
-       workload with the limit on, and the ECO's timing of the ``out_data_q`` D pins at the
-       slow corner, which misses by 3.29 ns on the routed block (try 18 of the ECO) and
-       is open. Without a register stage the compare must leave the late read select's
-       path.
+     - ``workload`` (exactly 58,629 cycles with the limit off), ``edges`` (``out_valid``
+       rises with beat 0 of a frame limited at LIMIT 0 exactly 57,605 cycles after its last
+       input beat), and setup at the ``out_data_q`` D pins, which the full flow's sign-off
+       of release 1.2 covers.
+
+.. list-table:: Faults found later
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A BIST request while one frame is in the engine and another waits in IBUF, with
+       STATUS read back to back. The ready flag fell for the one idle cycle between the
+       two frames, and a read that met it got ``pslverr``, although the APB is served
+       until the frames are output. With ``bist_en`` rising just before a frame's last
+       beats were taken, the flag fell and rose again, and that frame took one cycle more
+       than any other frame that finds the engine idle.
+     - minor
+     - Once high, the ready flag stays high through the idle cycle between frames and the
+       first four quiet cycles after a BIST request. A frame taken as the input closed
+       reaches the sequencer by then, and the sequencer starts it from the quiet state as
+       from idle. The flag falls once, when no frame is left, and BIST is entered 12
+       cycles later.
+     - ``bist_drain``

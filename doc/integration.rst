@@ -134,10 +134,10 @@ The LEF abstract in views/ gives the position of each pin.
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 103 MHz (9.708 ns). ``pclk`` runs at 25 MHz (40 ns) or slower, with no
-phase or frequency relation to ``clk``, and nothing in the block assumes one. No port is on
-a divided clock. Timing is closed at slow_1p08V_125C and fast_1p32V_m40C with 0.29 ns of
-setup and 0.05 ns of hold uncertainty and 5% derates, in three modes.
+``clk`` runs at 103 MHz (9.708 ns). ``pclk`` runs at 1 to 25 MHz (1 us to 40 ns), without
+a stop while ``presetn`` is high, and with no phase or frequency relation to ``clk``. No
+port is on a divided clock. Timing is closed at slow_1p08V_125C and fast_1p32V_m40C with
+0.29 ns of setup and 0.05 ns of hold uncertainty and 5% derates, in three modes.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -278,10 +278,12 @@ for its reset to be released.
        ``pclk`` edges.
 
 ``pclk`` must not run faster than 25 MHz, because the ``presetn`` minimum relies on two
-``pclk`` cycles covering four ``clk`` cycles. ``test_mode`` bypasses both synchronizers so
-that the reset pins act directly in scan test. The four-state reset check (``make
-own-reset``) found no control output unknown after reset on the synthesized and the final
-netlists of the release run.
+``pclk`` cycles covering four ``clk`` cycles. It must not run slower than 1 MHz, or stop
+while ``presetn`` is high, because the ``pclk`` side must see the ready flag low during the
+shortest clear (about 1,030 ``clk`` cycles) to end an access that ``rst_n`` or BIST
+interrupted. ``test_mode`` bypasses both synchronizers so that the reset pins act
+directly in scan test. The four-state reset check (``make own-reset``) found no control
+output unknown after reset on the synthesized and the final netlists of the release run.
 
 Memory BIST
 -----------
@@ -293,7 +295,9 @@ with two backgrounds on all eleven macros at the core clock. From an idle block,
 or one edge later when ``bist_en`` changes close to a ``clk`` edge. ``bist_fail`` is valid
 while ``bist_done`` is high. Both are sticky levels for the tester's own clock. Lowering
 ``bist_en`` ends BIST, clears the state and gain memories, and returns the block to normal
-use about 1,030 cycles later. The host then reloads the gains. Sign-off runs the
+use about 1,030 cycles later. The host then reloads the gains. If ``bist_en`` falls before
+BIST is entered, while the block still finishes its frames or within the quiet cycles
+after the ready flag fell, no clear runs and the gains stay loaded. Sign-off runs the
 testbench's ``bist`` run on the final netlist, and also ``bist_stuck``, in which the SRAM
 simulation model reads one bit of every word of a gain macro as 0 and the bench requires
 ``bist_fail``. In the release run both passed on the synthesized and the final netlists.

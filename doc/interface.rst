@@ -8,9 +8,11 @@ and reads status through the APB. This document gives everything that is seen at
 ports and registers. The specification describes how the block works inside.
 
 It describes release 1.2, which adds a command limit on the output stream (the register
-CMD_LIMIT and bit 4 of STATUS) to release 1.1. Release 1.1 is the same block without the
-limit. Release 1.2 is made as a functional ECO on the routed release 1.1 block, and with the
-limit off its output stream is bit for bit that of release 1.1.
+CMD_LIMIT and bit 4 of STATUS) to release 1.1. Release 1.2 is built from its RTL by the
+full flow, and with the limit off its output stream is bit for bit that of release 1.1.
+Release 1.1 is the same block without the limit. Its ready flag can also fall and rise
+again while a BIST request waits for frames, which release 1.2 mends (design review, Faults
+found later).
 
 Ports
 -----
@@ -78,7 +80,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 40 ns (25 MHz) or slower, asynchronous to ``clk``
+     - APB clock, 40 ns (25 MHz) to 1 us (1 MHz), running without a stop while
+       ``presetn`` is high, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -157,9 +160,9 @@ Streams
 -------
 
 A beat moves on a rising ``clk`` edge at which valid and ready are both high. The block
-never holds ``in_ready`` back waiting for ``in_valid``, and the source may drop
-``in_valid`` between beats. Once ``out_valid`` is high, ``out_data`` and ``out_last``
-hold until the beat is accepted.
+never holds ``in_ready`` back waiting for ``in_valid``. The source may drop ``in_valid``
+between beats and may withdraw a beat that has not been taken. Once ``out_valid`` is
+high, it stays high, and ``out_data`` and ``out_last`` hold, until the beat is accepted.
 
 A frame is 64 x 64 samples in raster order, sample n = 64r + c for row r and column c,
 16-bit two's complement. Beat b (0 to 1023) carries samples 4b to 4b + 3, sample 4b + j
@@ -207,14 +210,17 @@ the frame after it is stored correctly.
 Input flow
 ~~~~~~~~~~
 
-``in_ready`` is low during ``rst_n``, during the memory clear, from shortly after
-``bist_en`` rises until the clear after BIST has finished, and while IBUF holds a good
-frame that the engine has not yet read. IBUF is free again when the first forward stage
-has read it, about 1,040 cycles after the engine starts on that frame. A frame offered
-while the engine is busy is therefore accepted as long as IBUF is free, and then waits
-there until the engine finishes the current frame. A frame offered while IBUF is still
-full waits at the port with ``in_ready`` low and is accepted once the engine has read
-IBUF. Apart from these cases, ``in_ready`` stays high, also in the middle of a frame.
+``in_ready`` is low during ``rst_n``, during the memory clear, while IBUF holds a good
+frame that the first forward stage has not yet read, and after a BIST request. It falls at
+the fourth rising ``clk`` edge after ``bist_en`` rises, or the fifth when ``bist_en``
+changes close to an edge, and stays low until the clear after BIST has finished or until
+``bist_en`` falls before entry. IBUF is free again when the first forward stage has read
+it, about 2,050 cycles (about 1,030 with two lanes) after the engine starts on that frame.
+A frame offered while the engine is busy is therefore accepted as long as IBUF is free,
+and then waits there until the engine finishes the current frame. A frame offered while
+IBUF is still full waits at the port with ``in_ready`` low and is accepted once the engine
+has read IBUF. Apart from these cases, ``in_ready`` stays high, also in the middle of a
+frame.
 
 Output flow
 ~~~~~~~~~~~
@@ -233,10 +239,10 @@ Latency and throughput
 From the acceptance of a frame's last input beat to the acceptance of its last output
 beat, with ``out_ready`` held high and the engine idle when the frame arrives, the block
 takes exactly 58,629 cycles as built (``LANES`` = 1), within the limit of 60,000. The
-engine's schedule has no step that depends on the data, the gains or APB traffic, so
-every such frame takes the same number of cycles. Two lanes would take about 34,060
-(estimate). With frames offered back to back, a new frame can start every 68,000 cycles
-or less.
+engine's schedule has no step that depends on the data, the gains, APB traffic or a BIST
+request, so every such frame takes the same number of cycles, also one whose last beat is
+taken just after ``bist_en`` rises. Two lanes would take about 34,060 (estimate). With
+frames offered back to back, a new frame can start every 68,000 cycles or less.
 
 APB
 ---
@@ -248,6 +254,11 @@ phase to the end of the access, depending on the phase between the clocks, and a
 access up to 8 ``clk`` cycles more (estimates from the handshake's synchronizer
 stages). ``prdata`` is zero except in the last cycle of a successful read. All
 registers are 32 bits wide and ``paddr[1:0]`` must be zero.
+
+Every access acts in the ``clk`` domain (a register is read or written, a gain word is
+held or committed) at one ``clk`` edge at least three ``clk`` cycles after its setup phase
+and at least ten ``clk`` cycles before ``pready`` rises, because of the synchronizers of
+the handshake (``pclk`` at 1 to 25 MHz).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -303,8 +314,10 @@ registers are 32 bits wide and ``paddr[1:0]`` must be zero.
      - mode m (0 to 2047), word w: 0 K1, 1 K2, 2 R1, 3 R2
 
 LATENCY counts between internal pulses that lag the port handshakes by a few cycles,
-so it may differ from the cycle count at the ports by up to 8 cycles. FRAMES and
-LATENCY wrap at 2^32.
+so it may differ from the cycle count at the ports by up to 8 cycles. FRAMES and FRAMING
+count at most 8 ``clk`` cycles after the port handshake that they count (the accepted
+last output beat, or the input beat that ends a bad frame). FRAMES and LATENCY wrap at
+2^32.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -314,14 +327,14 @@ LATENCY wrap at 2^32.
      - Meaning
    * - 0
      - core_ready
-     - the ``clk`` domain is out of reset, the clear has finished and BIST is not
-       requested
+     - the ``clk`` domain is out of reset, the clear has finished and the block has not
+       stopped for BIST
    * - 1
      - engine_busy
      - a frame is in the engine or the output port
    * - 2
      - frame_ready
-     - IBUF holds a good frame that the engine has not started
+     - IBUF holds a good frame that the first forward stage has not yet read
    * - 3
      - bist_mode
      - the macros are in BIST mode
@@ -370,8 +383,9 @@ Error responses
 * a write to ID, STATUS, FRAMES or LATENCY,
 * a word-3 gain write that does not complete a record, as above,
 * any access while the ready flag is low, that is during ``rst_n`` and the clear after
-  it, from a BIST request until the clear after BIST has finished, and in the first four
-  ``pclk`` cycles after ``presetn`` rises.
+  it, from the time the block has output the frames it took before a BIST request until
+  the clear after BIST has finished, and in the first four ``pclk`` cycles after
+  ``presetn`` rises.
 
 An access refused because the ready flag is low ends at once, with ``pready`` and
 ``pslverr`` high in the first cycle of the access phase.
@@ -393,9 +407,9 @@ all-zero commands. -LIMIT is always representable, so a sample at the limit is n
 wrapped. LIMIT 0x7FFF still changes one value, -32768, which leaves as -32767 (0x8001), and
 that beat counts as limited. Only ENABLE at 0 turns the limit off. With ENABLE at 0 every
 sample leaves unchanged, whatever LIMIT holds, and every beat is bit for bit the beat of
-release 1.1. The limit acts on the four samples of each beat independently and on nothing else:
-``out_valid``, ``out_last``, the beat order, the latency and every other register behave
-as in release 1.1.
+release 1.1. The limit acts on the four samples of each beat independently and on nothing
+else. ``out_valid``, ``out_last``, the beat order, the latency and every other register are
+the same with the limit on or off.
 
 .. list-table:: CMD_LIMIT (0x0018, RW)
    :header-rows: 1
@@ -528,10 +542,8 @@ the frame, and one that reaches it at edge F - 1 or later applies from the next 
 ``out_ready`` does not move edge F, because ``out_valid`` is always low when the output
 port starts a frame.
 
-A write reaches CMD_LIMIT in the ``clk`` domain during its APB access, at least three
-``clk`` cycles after the setup phase and at least ten ``clk`` cycles before ``pready``
-rises, because of the synchronizers of the handshake (``pclk`` at 25 MHz or slower). At the
-ports this gives the rule:
+A write reaches CMD_LIMIT inside the window that APB gives for every access (``pclk`` at
+1 to 25 MHz). At the ports this gives the rule:
 
 * A write whose ``pready`` rises before edge F applies to the frame, and to every later
   frame until the next write.
@@ -583,8 +595,9 @@ A frame that is leaving when CMD_LIMIT is written keeps its value, and its remai
 set LIMITED again. To learn whether a new value clips, the host writes it, waits until
 FRAMES has advanced (the frame that was leaving has ended), writes the same value again to
 clear LIMITED, and reads LIMITED after the frames that follow. The next frame's first beat
-comes at least about 57,000 cycles (0.55 ms) after the last beat of the frame before, which
-leaves ample time for the second write.
+comes at least about 57,000 cycles (0.55 ms) after the last beat of the frame before with
+one lane, and about 33,000 cycles (0.32 ms) with two, which leaves ample time for the
+second write.
 
 Where requests meet
 -------------------
@@ -625,7 +638,8 @@ Where requests meet
        unchanged by BIST and its clear.
    * - CMD_LIMIT write in progress when ``rst_n`` falls or the ready flag falls for BIST
      - Ended as any access in that case. Whether or not it landed, CMD_LIMIT is 0 after
-       the clear that follows.
+       the clear that follows. If ``bist_en`` falls before entry, no clear runs, and the
+       host reads CMD_LIMIT back.
    * - CMD_LIMIT write in progress when ``presetn`` falls
      - As any access: it lands whole or not at all, and the host reads CMD_LIMIT back.
    * - APB access during ``rst_n`` or the clear after it
@@ -645,14 +659,17 @@ Where requests meet
    * - APB access in the first cycles after ``presetn`` rises
      - Refused with ``pslverr`` if its setup phase is sampled by one of the first four
        rising ``pclk`` edges after the release (two for the reset synchronizer, two
-       for the ready flag's), provided the ready flag was high all along. An access
-       whose setup phase meets the fifth edge or a later one is served normally.
+       for the ready flag's), provided the ready flag was high all along. One set up on
+       the first or second edge ends with ``pslverr`` at the fourth edge, and one set up
+       on the third or fourth edge is refused at once. An access whose setup phase meets
+       the fifth edge or a later one is served normally.
    * - APB access in the first cycle after the ready flag rises
      - Served normally.
    * - APB access during BIST and the clear after it
      - Refused at once with ``pslverr``. After the clear all gains are zero.
    * - APB access in progress when the ready flag falls for BIST
-     - Ended with ``pslverr``. The ``clk`` side may still have carried it out (a word
+     - Ended with ``pslverr``, or completed normally if its answer had already crossed.
+       After ``pslverr`` the ``clk`` side may still have carried it out (a word
        stored in the holding register, a counter cleared, a record committed). After
        any ``pslverr`` on a gain word the host rewrites the whole record.
    * - Input frame offered while the engine is busy
@@ -661,13 +678,18 @@ Where requests meet
    * - Long output backpressure
      - The engine stalls and nothing is lost, as in Output flow.
    * - BIST requested during traffic
-     - ``in_ready`` falls a few cycles after ``bist_en`` rises. The frame in the engine
-       and a good frame already complete in IBUF are processed and output first, and the
-       APB is served meanwhile. Then the APB is refused and a partial input frame is
-       dropped. After BIST its remaining beats end in an early ``in_last``.
+     - ``in_ready`` falls four or five ``clk`` edges after ``bist_en`` rises, as in Input
+       flow. The frame in the engine and a good frame already complete in IBUF, also one
+       whose last beat was taken before ``in_ready`` fell, are processed and output first,
+       and the APB is served meanwhile. Then the ready flag falls, once, and the APB is
+       refused. 12 ``clk`` cycles later a partial input frame is dropped and BIST is
+       entered. After BIST the remaining beats of that partial frame end in an early
+       ``in_last``.
    * - ``bist_en`` falls before ``bist_done``
      - The test stops, ``bist_done`` and ``bist_fail`` stay or return to 0, and the
-       clear runs as on a normal exit.
+       clear runs as on a normal exit. If it falls before entry (before the 12 quiet
+       cycles after the ready flag fell have passed), BIST is not entered and no clear
+       runs.
    * - ``rst_n`` alone in the middle of a frame
      - The frame is lost, ``in_ready`` and ``out_valid`` fall at once, and output beats
        not yet accepted are never sent. Beats of the interrupted input frame offered
@@ -681,17 +703,21 @@ Memory BIST
 -----------
 
 Hold ``bist_en`` high to run the March test. The block first finishes the frames it has
-accepted, then tests all eleven macros and raises ``bist_done``. When the block is idle
-(no frame in the engine or in IBUF), ``bist_done`` rises at exactly the 20,508th rising
-``clk`` edge after ``bist_en`` rises (199 us). This covers the synchronizer, the quiet
-period and entry, the 20,480 March operations and the drain of the last compares. A
-``bist_en`` edge close to a ``clk`` edge can take one cycle more to pass the
-synchronizer. Every run starts from the first March element, also after an earlier run
-was stopped by ``bist_en`` falling, so it takes the same time and, on working macros,
-ends with ``bist_fail`` low. ``bist_fail`` is valid when ``bist_done`` is 1 and stays
-until ``bist_en`` falls. After ``bist_en`` falls, ``bist_done`` and ``bist_fail`` return to 0,
-the state and gain memories are cleared, and the block is ready again (STATUS readable,
-``in_ready`` high) about 1,030 cycles later. The gains must then be loaded again.
+accepted and serves the APB until they have been output. The ready flag then falls, once,
+12 ``clk`` cycles later BIST is entered, and the block tests all eleven macros and raises
+``bist_done``. When the block is idle (no frame in the engine or in IBUF), ``bist_done``
+rises at exactly the 20,508th rising ``clk`` edge after ``bist_en`` rises (199 us). This
+covers the synchronizer, the quiet period and entry, the 20,480 March operations and the
+drain of the last compares. A ``bist_en`` edge close to a ``clk`` edge can take one cycle
+more to pass the synchronizer. Every run starts from the first March element, also after
+an earlier run was stopped by ``bist_en`` falling, so it takes the same time and, on
+working macros, ends with ``bist_fail`` low.
+
+``bist_fail`` is valid when ``bist_done`` is 1 and stays until ``bist_en`` falls. After
+``bist_en`` falls, ``bist_done`` and ``bist_fail`` return to 0, the state and gain memories
+are cleared, and the block is ready again (STATUS readable, ``in_ready`` high) about 1,030
+cycles later. The gains must then be loaded again. If ``bist_en`` falls before entry,
+BIST is not entered and no clear runs, so gains, states and CMD_LIMIT keep their values.
 
 Figures printed by the testbench
 --------------------------------

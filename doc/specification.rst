@@ -165,8 +165,8 @@ interval with frames offered back to back.
 The latency limit holds for frames offered at the specified rate or slower, because such
 a frame always finds the engine idle. A frame offered sooner is accepted into IBUF and
 waits there for the engine, so its latency is the remainder of the current frame plus
-its own pass, up to about 66,000 cycles when frames come back to back. The source is
-never stalled longer than one pass of the engine.
+its own pass, up to about 114,000 cycles with one lane (about 66,000 with two) when frames
+come back to back. The source is never stalled longer than one pass of the engine.
 
 Number formats and arithmetic
 -----------------------------
@@ -519,12 +519,9 @@ Command limit
 
 Release 1.2 adds a limit on the commands that leave the output port, set by the register
 CMD_LIMIT, with a sticky flag in STATUS. The interface description gives its rules at the
-ports. Release 1.1 is the block without it, and its RTL, scripts and routed database stay
-as they are. Release 1.2 is a functional ECO on that database. The RTL change is a patch,
-eco/cmd_limit/rtl.patch, which the ECO applies to a copy of the RTL and synthesizes with
-the frozen scripts, and the ECO then copies the fan-in cones of the new and changed
-registers into the routed block. We therefore keep the change close to the port, add no
-clock gate and leave the function of every other register as it was.
+ports. Release 1.1 is the block without it and without the mend of the ready flag
+(design review, Faults found later). The limit stays close to the port and leaves the
+function of every other register as it was.
 
 Limiter
 ~~~~~~~
@@ -532,28 +529,22 @@ Limiter
 The limiter sits in ``u_stream_out`` right in front of the output register
 ``out_data_q``, after the select between the FIFO beat and the skid register. It acts on
 exactly the bits that leave the port, beats that waited in the skid register included.
-For each sample x we form a key from the magnitude, x[14:0] for x >= 0 and ~x[14:0]
-(that is -x - 1) for x < 0, with the sign below it. The sample is over the limit when
-{key, x[15]} > {LIMIT, 0} as unsigned 16-bit numbers, which is x > LIMIT for a positive
-sample and x < -LIMIT for a negative one. An over-limit sample is replaced by LIMIT or by
--LIMIT, which is formed once for all four samples. For x = -32768 and LIMIT = 0x7FFF the
-key is 0x7FFF and {0x7FFF, 1} > {0x7FFF, 0}, so the sample leaves as -32767. A compare
-built on the absolute value would get this case wrong, because the absolute value of -32768 does not fit in 16
-bits. With ENABLE at 0 the select always takes x, so ``out_data_q`` loads exactly what it
-loads in release 1.1.
+A sample x is over the limit when x > LIMIT or x < -LIMIT. For x >= 0 that is
+x[14:0] > LIMIT. For x < 0, ~x[14:0] is -x - 1, so the sample is over the limit when
+~x[14:0] >= LIMIT, that is when x[14:0] <= ~LIMIT. Neither compare needs an absolute
+value, which for -32768 would not fit in 16 bits. An over-limit sample is replaced by
+LIMIT or by -LIMIT, which is formed once for all four samples. For x = -32768 and
+LIMIT = 0x7FFF, x[14:0] is 0 and ~LIMIT is 0, so the sample leaves as -32767. With ENABLE
+at 0 the select always takes x, so ``out_data_q`` loads exactly what it loads in release
+1.1.
 
-The compare and the negation are written as ripple chains. Synthesis maps the ``>`` and
-``-`` operators to lookahead adders, which made the new logic in front of the changed
-registers about 130 cells larger in the patched synthesis, and the path from the FIFO
-entries to ``out_data_q`` has about half a cycle to spare. On the patched synthesis at the
-slow corner, without wires, the ``out_data_q`` D pins arrive at 4.94 ns against 2.14 ns
-in release 1.1, a slack of 4.28 ns. That estimate does not hold on the routed block. There
-the read select reaches the FIFO's output mux 6.1 ns after the clock edge, release 1.1
-leaves the ``out_data_q`` D pins 2.91 ns to spare, and the ECO's limiter takes 6.3 ns, so
-the path misses setup by 3.29 ns (runs/eco_cmd_limit_tries.rst, try 18). The limiter must
-be rebuilt for this path before release 1.2 can be signed off. The limiter adds no register stage, so ``out_valid``,
-``out_last``, LATENCY and the 58,629 cycles of latency do not change, and ``out_data``
-still leaves ``out_data_q`` with its 3.9 ns output budget.
+The compares and the negation are written as plain operators, and synthesis chooses their
+structure. Both compares are formed before the sign of the sample selects one, because the
+sign arrives late with the FIFO's read select. The limiter lies on the path from the FIFO
+entries to ``out_data_q``, which the flow times and repairs with the rest of the block. It
+adds no register stage, so ``out_valid``, ``out_last``, LATENCY and the 58,629 cycles of
+latency do not change, and ``out_data`` still leaves ``out_data_q`` with its 3.9 ns
+output budget.
 
 A flag beside ``out_data_q``, loaded with it, records whether the beat in the register was
 limited. LIMITED is set when the port accepts a beat with the flag set, and cleared by a
@@ -566,7 +557,8 @@ Frame register
 
 CMD_LIMIT sits in ``u_regs`` and can be written at any time. The limiter uses a frame
 register in ``u_stream_out`` instead, so that a frame never sees two values. The frame
-register loads from CMD_LIMIT in every cycle of the output pass until the port takes
+register is a plain register with an enable (``capture``) on ``u_stream_out``'s gated
+clock. It loads from CMD_LIMIT in every cycle of the output pass until the port takes
 beat 0 of the frame into ``out_data_q``. It is last loaded one cycle before ``out_valid``
 rises (edge F - 1 in the interface description) and then holds until the pass ends. We
 load it one edge before beat 0 rather than with beat 0, so that the limiter reads it from
@@ -578,25 +570,6 @@ CMD_LIMIT has an asynchronous reset and is also zeroed when the frame sequencer 
 the clear, so it is 0 after ``rst_n`` and after memory BIST. The ready flag is low
 throughout the clear, so no write can meet the zeroing. The frame register also has an
 asynchronous reset, although it is always loaded before beat 0 of a frame.
-
-Clocks of the new registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The frozen synthesis script gives every bank of eight or more flops that share a load
-enable a clock gate of its own. The routed block has no room in its clock trees for a new
-gate, and the ECO adds none, so the new registers are written to land on clocks that
-exist:
-
-* CMD_LIMIT and LIMITED are on ``clk``. Their hold is written as AND-OR terms, which
-  synthesis keeps as logic in front of the flops. Written as an enable or as a select, the
-  16 CMD_LIMIT flops got a new synthesis gate.
-* The frame register is on ``u_stream_out``'s own gated clock (``u_cg``, enabled by
-  ``busy_q``), because it only loads while the port is busy. Its hold terms also include
-  ``busy_q``, which is always 1 at an edge of that clock. As a plain select, synthesis
-  turned the hold into an enable after clock gating and rebuilt the flops without their
-  register names.
-* The limited flag of ``out_data_q`` has exactly the load enable of ``out_data_q`` and
-  joins its synthesis gate, which then clocks 65 flops instead of 64.
 
 Registers of the change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,49 +589,40 @@ Registers of the change
    * - ``u_stream_out.frame_limit_enable_q``, ``u_stream_out.frame_limit_q``
      - 1 + 15
      - ``u_stream_out.u_cg``
-     - new, frame register
+     - new, frame register, loaded on ``capture``
    * - ``u_stream_out.out_limited_q``
      - 1
-     - gate of ``out_data_q``
-     - new, the beat in ``out_data_q`` was limited
+     - ``u_stream_out.u_cg``
+     - new, the beat in ``out_data_q`` was limited, loaded with ``out_data_q``
    * - ``u_stream_out.limited_q``
      - 1
      - ``clk``
      - new, LIMITED
    * - ``u_stream_out.out_data_q``
      - 64
-     - gate of ``out_data_q``
+     - ``u_stream_out.u_cg``
      - changed, limiter in front
    * - ``u_regs.rsp_rdata_q``, ``u_regs.rsp_error_q``
      - 16 + 1
-     - gate of ``rsp_rdata_q``, ``clk``
+     - ``clk``
      - changed, CMD_LIMIT and STATUS bit 4 in the read data, 0x0018 no longer refused
 
-That is 34 new flops, all in the ``clk`` domain. The ECO stitches them into the scan chains
-only between two ``clk`` flops, never next to a lockup latch or a ``pclk`` flop, because
-the ``clk`` tree is much deeper than the ``pclk`` tree and a ``clk`` flop in front of a
-lockup latch would fail shift hold. The eight chains then stay within one flop of each
-other.
-
-The D logic of ``out_data_q`` reaches back to every FIFO entry, so its whole fan-in cone
-in the patched synthesis is about 2,600 cells, most of it the FIFO read select that release
-1.1 already has. The new logic itself is the limiter between the release 1.1 D nets of
-``out_data_q`` (the beat that it loads) and the flops. The ECO should cut the copied cone at
-those nets, or at the D nets of ``skid_data_q``, which carry the FIFO beat, rather than
-copy the select again.
+That is 34 new flops, all in the ``clk`` domain.
 
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With CMD_LIMIT at 0 every output beat is the beat of release 1.1, for every input and gain
-set. The release 1.1 testbench passes on release 1.2 except in its ``apb`` run, which reads
-and writes 0x0018 as an unmapped address, expects ``pslverr``, and by writing 0xA5A5_5A5A
-there also turns the limit on for the frame that follows. The release 1.2 testbench
-therefore moves those cases to 0x001C and expects OKAY at 0x0018. A testbench shows the
-identity only for the inputs it runs, so we also check it by equivalence at RTL:
-``u_stream_out`` of release 1.2 with ENABLE held at 0 against release 1.1's, and the whole
-block with requests for 0x0018 left out on both sides against release 1.1's. The ECO's
-database is not compared with release 1.1's netlist.
+set. The release 1.1 testbench reads and writes 0x0018 in its ``apb`` run as an unmapped
+address and expects ``pslverr``, and its write of 0xA5A5_5A5A there would also turn the
+limit on for the frame that follows. The testbench therefore uses 0x001C for those cases
+and expects OKAY at 0x0018. A testbench shows the identity only for the inputs it runs, so
+it was also proved by equivalence at RTL on release 1.1's RTL with the change (the proofs
+of the change, which run at commit ``94cef8a``): ``u_stream_out`` with ENABLE held at 0
+against release 1.1's, and the whole block with requests for 0x0018 left out on both sides
+against release 1.1's. Neither proof has been run on the RTL as it stands, whose limiter
+is written differently and whose ready flag differs from release 1.1's while a BIST
+request waits for frames.
 
 Resets
 ------
@@ -670,8 +634,10 @@ bypassed and the pin drives the reset directly.
 
 The ``clk`` domain sends a ready flag (``core_ready``) to the ``pclk`` domain through
 ``u_sync_ready``. It is high only when the ``clk`` domain is out of reset, the clear has
-finished and the block is not in or entering memory BIST. While the synchronized flag
-is low the APB slave refuses every access at once.
+finished and the block has not stopped for memory BIST. After a clear it rises only while
+BIST is not requested, and once high it falls only for a reset or before BIST entry (see
+Memory BIST). While the synchronized flag is low the APB slave refuses every access at
+once.
 
 ``rst_n`` alone
     The whole ``clk`` domain is reset. The ready flag falls at once, ``in_ready`` and
@@ -710,7 +676,9 @@ Both together
        ``A_BIST_EN`` low for at least three clock edges before the first access after
        reset. A word that was being accessed when the reset hit may be corrupted, which
        is harmless because ST and GN are cleared and IBUF, FA and FB hold nothing
-       across frames.
+       across frames. Four cycles are also enough for the APB handshake, because the
+       clear that follows keeps the ready flag low for about 1,030 cycles, long enough
+       for the ``pclk`` side to see it and end an access in progress.
    * - ``presetn``
      - 2 ``pclk`` cycles (80 ns)
      - After ``req_q`` falls, the ``clk`` side needs up to 4 ``clk`` cycles (39 ns)
@@ -720,7 +688,10 @@ Both together
        release keep ``req_q`` low for well over 39 ns.
 
 ``pclk`` must not run faster than 25 MHz, because the ``presetn`` minimum rests on two
-``pclk`` cycles covering four ``clk`` cycles.
+``pclk`` cycles covering four ``clk`` cycles. ``pclk`` must not run slower than 1 MHz, or
+stop while ``presetn`` is high, because the ``pclk`` side must see the ready flag low
+during the shortest clear (about 1,030 ``clk`` cycles) to end an access that ``rst_n`` or
+BIST interrupted.
 
 Memory BIST
 -----------
@@ -733,12 +704,20 @@ the cycle before and the cycle after ``A_BIST_EN`` changes.
 Entry:
 
 #. As soon as the synchronized ``bist_en`` is high, the input port stops accepting
-   beats (``in_ready`` falls within a few cycles).
+   beats. ``in_ready`` is low from the fourth rising ``clk`` edge after ``bist_en``
+   rises (two for the synchronizer, one for the sequencer's input enable and one for
+   the port's ready register), or the fifth when ``bist_en`` changes close to an edge.
 #. The frame in the engine, and a complete frame already waiting in IBUF, are processed
-   and output as usual. The APB is served normally meanwhile.
-#. When the sequencer is idle, the ready flag falls, so the APB refuses every access
-   from then on. After 16 quiet cycles (enough for a gain-table access accepted just
-   before the flag fell) the input beat counter is reset, which drops a partial input
+   and output as usual. The APB is served normally meanwhile, and the ready flag stays
+   high through the idle cycle between the two frames.
+#. When no frame is left, the sequencer enters its quiet state. A frame whose last beat
+   was taken just before ``in_ready`` fell reaches the sequencer by the third quiet
+   cycle. The sequencer starts it from there in the same cycle as it would from idle,
+   so its latency is that of any frame that finds the engine idle, and the block
+   returns to step 2. The ready flag therefore stays high for the first four quiet
+   cycles and then falls, once, and the APB refuses every access from then on. 12
+   cycles after the fall (enough for a gain-table access accepted just before it, which
+   is served within 8) the input beat counter is reset, which drops a partial input
    frame.
 #. ``u_mbist`` spends one cycle with every enable low, sets ``bist_mode_q``, and waits
    one more idle cycle.
@@ -755,8 +734,9 @@ Exit, when the synchronized ``bist_en`` falls: one idle cycle, ``bist_mode_q`` f
 one more idle cycle, and ``bist_done`` and ``bist_fail`` return to 0. The clear then runs
 again, because March C- leaves its patterns in GN and ST, and the ready flag and
 ``in_ready`` rise when it has finished. If ``bist_en`` falls before ``bist_done``, the
-test stops and the same exit follows. If it falls before entry, BIST is not entered at
-all.
+test stops and the same exit follows. If it falls before entry, BIST is not entered and
+no clear runs. Gains, states and CMD_LIMIT keep their values, the input beat counter is
+not reset, and ``in_ready`` rises again, as does the ready flag if it had fallen.
 
 Clocks
 ------
@@ -774,7 +754,7 @@ Clocks
      - everything except the APB slave
    * - ``pclk``
      - ``pclk``
-     - 40 ns (25 MHz)
+     - 40 ns (25 MHz), in use 40 ns to 1 us (see Resets)
      - APB slave and the ``pclk`` half of the handshake, asynchronous to ``clk``
 
 Uncertainty is 0.29 ns for setup and 0.05 ns for hold on every clock. Timing is closed
