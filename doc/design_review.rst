@@ -298,4 +298,4 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        reaches the sequencer by then, and the sequencer starts it from the quiet state as
        from idle. The flag falls once, when no frame is left, and BIST is entered 12
        cycles later.
-     - ``bist_drain``
+     - ``bist`` (its drain cases, which fail on the sequencer before the fix)

@@ -206,6 +206,7 @@ module islay_wfc_tb;
   longint clear_end_cycle = -1;
   longint bist_rise_cycle = -1;
   longint bist_clear_end_cycle = -1;
+  bit bist_clear_due = 1'b1;
   realtime refuse_from = 1.0e15;
   realtime refuse_until = -1.0;
 
@@ -302,6 +303,9 @@ module islay_wfc_tb;
 
   realtime pclk_edge_time = 0.0;
 
+  // A test may lengthen one low phase of pclk to move its edges against clk
+  real pclk_stretch_ns = 0.0;
+
   task automatic run_pclk();
     #(pclk_phase_ns);
     forever begin
@@ -318,6 +322,10 @@ module islay_wfc_tb;
       -> pclk_drive;
       #(PCLK_PERIOD_NS / 4.0);
       pclk = 1'b0;
+      if (pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
       #(PCLK_PERIOD_NS / 2.0);
     end
   endtask
@@ -622,7 +630,7 @@ module islay_wfc_tb;
       end
       if (seen_bist_en && bist_rise_cycle >= 0 && cycle >= bist_rise_cycle + 8 && seen_in_ready)
         fail("in_ready is high during memory BIST");
-      if (!seen_bist_en && cycle <= bist_clear_end_cycle && seen_in_ready)
+      if (!seen_bist_en && bist_clear_due && cycle <= bist_clear_end_cycle && seen_in_ready)
         fail("in_ready rose before the memory clear after BIST could finish");
     end
     if (!seen_rst_n)
@@ -669,13 +677,16 @@ module islay_wfc_tb;
     limited_clear_end = $realtime;
   end
 
-  // The clear after BIST zeroes CMD_LIMIT and leaves LIMITED
+  // The clear after BIST zeroes CMD_LIMIT and leaves LIMITED. A request withdrawn before
+  // entry has no clear.
   int bist_exits = 0;
 
   always @(negedge bist_en) begin
     bist_exits++;
-    limit_value = '0;
-    limit_unsure = 1'b0;
+    if (bist_clear_due) begin
+      limit_value = '0;
+      limit_unsure = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -2251,6 +2262,338 @@ module islay_wfc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // bist_drain
+
+  // STATUS is read in the background, back to back or with up to status_gap_max idle pclk
+  // cycles between reads. Once a frame has been taken whole, every read that ends before its
+  // last output beat must be served, unless the test allows refusals for a while.
+  bit status_reading = 1'b0;
+  bit status_reader_running = 1'b0;
+  int status_gap_max = 0;
+  bit status_refusal_allowed = 1'b0;
+  bit status_pending_check = 1'b0;
+  int status_reads = 0;
+  int status_refused = 0;
+  realtime status_ok_start = 0.0;
+  string status_what = "";
+
+  task automatic read_status_in_background();
+    logic [31:0] data;
+    apb_result_t result;
+    realtime started;
+    status_reader_running = 1'b1;
+    while (status_reading) begin
+      apb_read(ADDR_STATUS, data, result);
+      started = apb_start_time;
+      status_reads++;
+      if (result == APB_OKAY) begin
+        status_ok_start = started;
+        if (data[0] !== 1'b1 || data[3] !== 1'b0 || data[31:5] !== 27'd0)
+          fail($sformatf("%s: STATUS read %0d returned %h", status_what, status_reads, data));
+        if (status_pending_check && expect_a.size() != 0 && data[2:1] == 2'b00)
+          fail($sformatf("%s: STATUS read %0d returned %h, neither engine_busy nor frame_ready, with %0d frames still to be output",
+                         status_what, status_reads, data, expect_a.size()));
+      end
+      else begin
+        status_refused++;
+        if (expect_a.size() != 0 && !status_refusal_allowed)
+          fail($sformatf("%s: STATUS read %0d, started at %0.1f ns, got %s with a frame still to be output (%0d to come, output beat %0d of the first)",
+                         status_what, status_reads, started, result_name(result), expect_a.size(), out_beat));
+      end
+      if (status_gap_max > 0)
+        repeat (random_below(status_gap_max + 1)) @(pclk_drive);
+    end
+    status_reader_running = 1'b0;
+  endtask
+
+  task automatic start_status_reads(input string what, input int gap_max);
+    status_what = what;
+    status_gap_max = gap_max;
+    if (status_reader_running)
+      return;
+    status_reading = 1'b1;
+    fork
+      read_status_in_background();
+    join_none
+    wait (status_reader_running);
+  endtask
+
+  task automatic stop_status_reads();
+    status_reading = 1'b0;
+    wait (!status_reader_running);
+  endtask
+
+  function automatic string signed_count(input int count);
+    return (count < 0) ? $sformatf("-%0d", -count) : $sformatf("+%0d", count);
+  endfunction
+
+  // bist_en changes at a clk drive point. A request withdrawn before entry is followed by no
+  // clear, so in_ready may rise at once.
+  task automatic request_bist();
+    wait_clk_drive();
+    bist_en = 1'b1;
+    bist_rise_cycle = cycle;
+    bist_clear_due = 1'b1;
+  endtask
+
+  task automatic withdraw_bist();
+    wait_clk_drive();
+    bist_clear_due = 1'b0;
+    bist_en = 1'b0;
+  endtask
+
+  // Lengthens one low phase of pclk so that its edges come phase_ns after the clk edge that
+  // will take the last beat of the frame now leaving (modulo the pclk period)
+  task automatic align_pclk_to_frame_end(input real phase_ns);
+    realtime last_edge;
+    real stretch;
+    last_edge = (real'(out_first_cycle[out_first_cycle.size() - 1] + BEATS - 1) - 0.5) * clk_period_ns;
+    stretch = last_edge + phase_ns - pclk_edge_time;
+    stretch = stretch - PCLK_PERIOD_NS * $floor(stretch / PCLK_PERIOD_NS);
+    pclk_stretch_ns = stretch;
+  endtask
+
+  // Frames drained before BIST. In round r, frame r is in the engine and frame r + 1 waits in
+  // IBUF when bist_en rises. STATUS is read through the change from one frame to the next,
+  // with pclk moved 7.8 ns further against frame r's last output beat in each round, so that
+  // over the five rounds pclk samples every clk cycle near it. bist_en falls 2,000 cycles
+  // into frame r + 1 and the next frame follows. In the last round bist_en stays high, and
+  // the block must stop for BIST once the last frame has been output.
+  task automatic drain_frames_before_bist();
+    localparam int ROUNDS = 5;
+    localparam int ZERO = 0;
+    longint last_out_cycle;
+    longint done_cycle;
+    int base_frames;
+    int base_good;
+    int refused_before;
+    load_stimulus("zero", 0, ZERO);
+    load_expected("zero", "00", ZERO);
+    base_frames = frames_out;
+    base_good = good_in_last_cycle.size();
+    status_pending_check = 1'b1;
+
+    activity = "drain: first two frames";
+    expect_frame(ZERO);
+    expect_frame(ZERO);
+    fork
+      begin
+        send_frame(ZERO);
+        send_frame(ZERO);
+      end
+    join_none
+    for (int r = 0; r < ROUNDS; r++) begin
+      real phase;
+      activity = $sformatf("drain round %0d: frame %0d waiting in IBUF", r, r + 1);
+      wait (good_in_last_cycle.size() == base_good + r + 2);
+      repeat (100 + 80 * r) @(posedge clk);
+      if (seen_in_ready)
+        fail($sformatf("drain round %0d: in_ready is high with one frame in the engine and one in IBUF", r));
+      request_bist();
+      start_status_reads($sformatf("drain round %0d, bist_en high with frame %0d in the engine and frame %0d in IBUF", r, r, r + 1), 3);
+
+      activity = $sformatf("drain round %0d: frame %0d leaving", r, r);
+      wait (frames_out == base_frames + r && out_beat >= 1);
+      phase = 0.9 + 7.8 * r;
+      align_pclk_to_frame_end(phase);
+      status_gap_max = 0;
+      wait (frames_out == base_frames + r + 1);
+      repeat (2000) @(posedge clk);
+      $display("bist_drain: round %0d, pclk edges %0.1f ns after the last output beat of frame %0d, %0d STATUS reads so far, %0d refused",
+               r, phase, r, status_reads, status_refused);
+      if (r == ROUNDS - 1)
+        break;
+
+      withdraw_bist();
+      status_gap_max = 3;
+      expect_frame(ZERO);
+      send_frame_in_background(ZERO);
+    end
+
+    // last frame out, then BIST: every access refused from shortly after it
+    activity = "drain: last frame before BIST";
+    refused_before = status_refused;
+    wait_frames_done("drain: last frame before BIST");
+    last_out_cycle = out_last_cycle[out_last_cycle.size() - 1];
+    refuse_from = out_last_time[out_last_time.size() - 1] + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
+    refuse_until = 1.0e15;
+    while (status_refused - refused_before < 64)
+      @(pclk_drive);
+    if (seen_in_ready)
+      fail("in_ready is high once the last frame has been output with BIST requested");
+    wait_bist_done("BIST after the drain");
+    done_cycle = cycle;
+    stop_status_reads();
+    read_refused(ADDR_STATUS, "STATUS with bist_done high after the drain");
+    if (done_cycle - last_out_cycle < 2 * 10 * CLEAR_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after the last frame, too soon for March C- with two backgrounds",
+                     done_cycle - last_out_cycle));
+    $display("bist_drain: %0d frames output with BIST requested, then March done %0d cycles after the last one, %0d STATUS reads, the %0d refused all after it",
+             ROUNDS + 1, done_cycle - last_out_cycle, status_reads, status_refused);
+    leave_bist("leaving BIST after the drain");
+    wait_core_ready("after BIST after the drain");
+    read_expect(ADDR_FRAMES, ROUNDS + 1, "FRAMES after the drain");
+    status_pending_check = 1'b0;
+  endtask
+
+  // bist_en around the last input beat. A frame goes into the idle block without gaps, and
+  // bist_en rises in the clk cycle before edge E + offset, E being the edge that takes beat
+  // 1,023. A frame taken whole is output before BIST with the exact latency, and bist_en falls
+  // at its last output beat, before entry. For the first frame whose last beats are not
+  // taken, bist_en falls 10 cycles after it rose, inside the quiet cycles, so the frame
+  // completes and is processed with the gains kept. The later ones enter BIST, which drops
+  // them.
+  task automatic request_around_last_beat();
+    localparam int SMOKE = 1;
+    localparam int LATE = 1;
+    localparam int EARLY = -9;
+    localparam logic [31:0] DRAIN_LIMIT = 32'h0000_1234;
+    longint start;
+    longint last_edge;
+    longint rise;
+    longint latency;
+    logic [31:0] data;
+    logic [31:0] first_latency;
+    int taken_count;
+    int withdrawn_count;
+    int entered_count;
+    int framing_early;
+    int frames_before;
+    load_stimulus("smoke", 0, SMOKE);
+    load_expected("smoke", "00", SMOKE);
+    load_gain_file("smoke", "gains.hex", 0);
+    require_unity_gains("smoke");
+    load_gain_table(0, "smoke gains for the drain");
+    write_limit(DRAIN_LIMIT, "CMD_LIMIT with ENABLE 0 before the last-beat cases");
+    taken_count = 0;
+    withdrawn_count = 0;
+    entered_count = 0;
+    framing_early = 0;
+    first_latency = '0;
+    read_ok(ADDR_FRAMES, data, "FRAMES before the last-beat cases");
+    frames_before = data;
+    status_reads = 0;
+    status_refused = 0;
+
+    for (int offset = LATE; offset >= EARLY; offset--) begin
+      string what;
+      bit whole;
+      bit held;
+      realtime withdrawn_at;
+      what = $sformatf("bist_en rising before edge E%s", signed_count(offset));
+      activity = what;
+      wait_clk_drive();
+      start = cycle + 2;
+      last_edge = start + BEATS;
+      rise = last_edge + offset - 1;
+      while (cycle < start)
+        @(clk_drive);
+      send_frame_in_background(SMOKE);
+      while (cycle < rise)
+        @(clk_drive);
+      request_bist();
+      status_refusal_allowed = 1'b0;
+      start_status_reads(what, (offset % 2 == 0) ? 0 : 3);
+
+      // in_ready falls at the fourth edge after the request, so beat 1,023 is taken at E
+      // only if E is one of the first four
+      whole = 1'b0;
+      while (cycle <= last_edge + 1 || cycle <= rise + 8) begin
+        @(posedge clk);
+        if (cycle == rise + 4 && last_edge >= rise + 4 && !seen_in_ready)
+          fail($sformatf("%s: in_ready fell before the fourth clk edge after bist_en rose", what));
+        if (cycle == rise + 5 && seen_in_ready)
+          fail($sformatf("%s: in_ready is still high at the fifth clk edge after bist_en rose", what));
+        if (!whole && in_beats_sent == BEATS) begin
+          whole = 1'b1;
+          expect_frame(SMOKE);
+        end
+      end
+      if (whole != (last_edge <= rise + 4))
+        fail($sformatf("%s: beat 1,023 was %s at clk edge %0d after bist_en rose", what, pick(whole, "taken", "not taken"), last_edge - rise));
+      held = 1'b0;
+      if (whole) begin
+        if (last_in_cycle != last_edge)
+          fail($sformatf("%s: the last beat went in at clk edge %0d instead of %0d", what, last_in_cycle, last_edge));
+        taken_count++;
+      end
+      else if (withdrawn_count == 0) begin
+        status_refusal_allowed = 1'b1;
+        while (cycle < rise + 10)
+          @(clk_drive);
+        withdraw_bist();
+        withdrawn_at = $realtime;
+        withdrawn_count++;
+        activity = $sformatf("%s, bist_en withdrawn before entry", what);
+        wait (in_beats_sent == BEATS);
+        expect_frame(SMOKE);
+        wait (status_ok_start > withdrawn_at);
+        status_refusal_allowed = 1'b0;
+      end
+      else begin
+        held = 1'b1;
+        refuse_from = (real'(rise) - 0.25) * clk_period_ns + 20 * clk_period_ns + 5 * PCLK_PERIOD_NS;
+        refuse_until = 1.0e15;
+        in_abort = 1'b1;
+        wait (!sender_busy);
+        in_abort = 1'b0;
+        repeat (200) @(posedge clk);
+        leave_bist($sformatf("%s, leaving BIST", what));
+        activity = $sformatf("%s, remaining beats after BIST", what);
+        begin
+          bit completed;
+          send_beats(SMOKE, in_beats_sent, BEATS - in_beats_sent, BEATS - 1, completed);
+        end
+        framing_early++;
+        entered_count++;
+      end
+
+      if (!held) begin
+        wait_frames_done(what);
+        latency = last_frame_latency();
+        withdraw_bist();
+      end
+      stop_status_reads();
+      wait_core_ready(what);
+      if (held) begin
+        check_framing_counts(framing_early, 0, $sformatf("%s, the beats left after BIST", what));
+        check_gain_record(0, 128'h0, $sformatf("%s, gains after BIST", what));
+        check_gain_record(MODES - 1, 128'h0, $sformatf("%s, gains after BIST", what));
+        read_expect(ADDR_CMD_LIMIT, 32'h0, $sformatf("%s, CMD_LIMIT after BIST", what));
+        clear_gain_model();
+        $display("bist_drain: bist_en rising before edge E%s, last beats not taken, BIST entered, %0d STATUS reads, %0d refused",
+                 signed_count(offset), status_reads, status_refused);
+      end
+      else begin
+        $display("bist_drain: bist_en rising before edge E%s, %s, latency %0d cycles, %0d STATUS reads, %0d refused",
+                 signed_count(offset), pick(whole, "frame taken whole", "frame finished after bist_en fell"),
+                 latency, status_reads, status_refused);
+        check_frame_latency(latency, what);
+        check_latency_register(latency, what);
+        read_ok(ADDR_LATENCY, data, what);
+        if (taken_count + withdrawn_count == 1)
+          first_latency = data;
+        else if (data !== first_latency)
+          fail($sformatf("%s: LATENCY reads %0d, the first frame of the drain read %0d", what, data, first_latency));
+        read_expect(ADDR_FRAMES, frames_before + taken_count + withdrawn_count, $sformatf("FRAMES after %s", what));
+        check_gain_record(0, gains_a[0], $sformatf("%s, gains after bist_en fell before entry", what));
+        read_expect(ADDR_CMD_LIMIT, DRAIN_LIMIT, $sformatf("%s, CMD_LIMIT after bist_en fell before entry", what));
+      end
+      status_reads = 0;
+      status_refused = 0;
+    end
+    if (taken_count == 0 || entered_count == 0)
+      fail($sformatf("the last beats were taken in %0d of %0d cases, the span must hold both outcomes", taken_count, LATE - EARLY + 1));
+  endtask
+
+  task automatic test_bist_drain();
+    watchdog_cycles = cycle + 2_000_000;
+    power_on_reset();
+    drain_frames_before_bist();
+    request_around_last_beat();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // bist_stuck
 
   // This run needs a faulty macro. The SRAM model reads one bit of every word as 0 in the
@@ -2721,7 +3064,11 @@ module islay_wfc_tb;
       "reload":       test_reload();
       "resets":       test_resets();
       "cdc":          test_cdc();
-      "bist":         test_bist();
+      "bist":         begin
+                        test_bist();
+                        test_bist_drain();
+                      end
+      "bist_drain":   test_bist_drain();
       "bist_stuck":   test_bist_stuck();
       "edges":        test_edges();
       default:        fail($sformatf("unknown test %s", test_name));
