@@ -25,10 +25,16 @@ def scan_input_tied(netlist, chains, text):
 
 
 def flop_moved(netlist, chains, text):
-    source = chains[0][0]
+    # From a shortest chain to a longest other one, so that the lengths end at least two apart
+    counts = [sum(scan_shift.is_scan_flop(netlist.instances[name][0]) for name in chain[0])
+              for chain in chains]
+    source_index = counts.index(min(counts))
+    target_index = max((index for index in range(len(chains)) if index != source_index),
+                       key=lambda index: counts[index])
+    source = chains[source_index][0]
     position = source.index(middle_flop(netlist, source))
     moved, after = source[position], source[position + 1]
-    target = chains[1][0]
+    target = chains[target_index][0]
     host = middle_flop(netlist, target)
     follower = target[target.index(host) + 1]
     moved_pins = netlist.instances[moved][1]
