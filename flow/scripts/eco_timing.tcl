@@ -120,6 +120,50 @@ proc ::islay_free_name {prefix} {
   return ${prefix}_$index
 }
 
+# Antenna nets that diodes did not mend
+# A clock relay that the legalizer put north of a macro row reaches its SRAM pin on the south
+# edge through about 800 um of Metal3 round the row, and the diodes beside the pin join that
+# wire above Metal3, so they do not count for it (clk_relay_net_47 of release_1_2 stayed at
+# 389 against 200 through three rounds with five diodes). In the extra round that follows such
+# a miss, each macro input on a net over the ratio gets a buf_16 just outside the macro edge
+# beside it. The long wire then ends at the buffer's gate, seven times the SRAM pin's.
+if {[info exists ::env(ECO_ANTENNA_SPLIT)]} {
+  set report $::env(REPORTS_DIR)/eco_antennas_split.log
+  check_antennas -report_file $report
+  set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set offset [ord::microns_to_dbu 10.0]
+  set handle [open $report]
+  set over_nets {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} { lappend over_nets $name }
+  }
+  close $handle
+  if {![llength $over_nets]} {
+    utl::error FLW 984 "an antenna split round with no net over the ratio in $report"
+  }
+  foreach name [lsort -unique $over_nets] {
+    set net [$block findNet $name]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin getIoType] ne "INPUT" || ![[$inst getMaster] isBlock]} continue
+      lassign [lrange [$pin getAvgXY] 1 2] x y
+      set box [$inst getBBox]
+      set edges [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
+        [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { set y [expr {[$box yMin] - $offset}] }
+        1 { set y [expr {[$box yMax] + $offset}] }
+        2 { set x [expr {[$box xMin] - $offset}] }
+        3 { set x [expr {[$box xMax] + $offset}] }
+      }
+      set buffer [::islay_free_name eco_antenna]
+      ::islay_insert_buffer $split_master $buffer [string map {eco_antenna_ eco_antenna_net_} $buffer] \
+        $net [list $pin] $x $y [$net getSigType]
+      utl::info FLW 985 "$name: $buffer beside [$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+
 # Signal nets over the fanout limit
 # The antenna diodes count as loads, and on a trial route of this design the antenna repair
 # left a buf_2 driving 4 gates and 8 diodes; repair_design reported it and left it. Such a
