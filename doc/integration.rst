@@ -372,9 +372,9 @@ What was not checked
 Status
 ------
 
-The block is signed off as release 1.1. Sign-off in the release run's ``make signoff``
-ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen, levels, record``,
-and every one of the project's own scripts passed. At the release commit ``b6304c4``,
-``signoff run signoff/islay_wfc.toml --release`` on the same build ended with
-``SIGNOFF PASS islay_wfc: 32 passed; not applicable: frozen, levels``. Nothing is on the
-pending list.
+The block is signed off as release 1.2, which adds the command limit and mends the ready
+flag during a BIST drain. Sign-off in the release run's ``make signoff`` (release_1_2, from
+commit ``dffb1a8``) ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
+levels, record``, and the project's own scripts passed, the scan shift self-test with the
+test case of the release commit. Nothing is on the pending list. Release 1.1 (release
+commit ``b6304c4``) was signed off the same way and has neither change.
