@@ -376,5 +376,7 @@ The block is signed off as release 1.2, which adds the command limit and mends t
 flag during a BIST drain. Sign-off in the release run's ``make signoff`` (release_1_2, from
 commit ``dffb1a8``) ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
 levels, record``, and the project's own scripts passed, the scan shift self-test with the
-test case of the release commit. Nothing is on the pending list. Release 1.1 (release
-commit ``b6304c4``) was signed off the same way and has neither change.
+test case of the release commit. At the release commit ``a9d8341``, ``signoff run
+signoff/islay_wfc.toml --release`` on the same build ended with ``SIGNOFF PASS islay_wfc: 32
+passed; not applicable: frozen, levels``. Nothing is on the pending list. Release 1.1
+(release commit ``b6304c4``) was signed off the same way and has neither change.

@@ -213,3 +213,15 @@ with ``flop_moved: fails as it must (chains are unbalanced: 711 to 714 flops)``.
 712 to 713 flops, utilization 51.75%, and the worst supply current density 39.4% of the
 limit at 1.25 times the workload (a VSS Metal1 followpin at (1,282, 639) um).
 
+``signoff run signoff/islay_wfc.toml --release`` at the release commit ``a9d8341``, on the
+same build, after ``make own-checks``::
+
+    SIGNOFF PASS islay_wfc: 32 passed; not applicable: frozen, levels
+
+It ran the bench of the release commit, with the drain cases of ``bist``: line and branch
+coverage 99.3% and 98.6%, mutants 86.7% (26 of 30) and 90% in control logic (18 of 20),
+against 98.8%, 98.2% and 85% (17 of 20) in ``--record`` at ``dffb1a8``. The control survivor
+that the drain cases catch is the ``frame_ready`` arm of ``BIST_QUIET`` in the logic of
+``frame_release_q``. The views in build/be/views were compared with those of the release
+commit by ``cmp`` before the run and are byte-identical. The run took 62 minutes on 15 cores
+beside CI.

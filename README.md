@@ -16,7 +16,9 @@ ended `SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen, levels, record
 project's own scripts passed in that run except the scan shift script's self-test, whose
 `flop_moved` case moved a flop between two chains that then stayed balanced, so the check
 rightly passed it. With that case fixed (`6db822d`), `make own-checks` at the release commit
-on the same build passed every script. Its pending list is empty.
+on the same build passed every script, and `signoff run signoff/islay_wfc.toml --release` at
+the release commit `a9d8341` on the same build ended `SIGNOFF PASS islay_wfc: 32 passed; not
+applicable: frozen, levels`. Its pending list is empty.
 runs/release_1_2.rst is the record of the run.
 
 RTL freeze is declared at commit `c29e22f`. Since then the RTL has changed three times, each
@@ -53,8 +55,8 @@ run. Release 1.1's figures are in runs/release_1_1.rst.
 | Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um |
 | Bench on RTL, 12 runs | pass | pass |
 | Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass |
-| Line and branch coverage | 90% | 98.8% and 98.2% |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 85% (17 of 20) |
+| Line and branch coverage | 90% | 99.3% and 98.6% at the release commit (`--release`); 98.8% and 98.2% in `--record`, before the drain cases |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) at the release commit; 85% control in `--record`, before the drain cases |
 | Equivalence, final netlist against synthesis | proved | proved |
 | Final netlist against the RTL | proved | pass (41 of 20,299 compare points on random cycles) |
 | Power of the workload's busy span | planned 100 mW | 37.0 mW |
