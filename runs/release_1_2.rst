@@ -46,7 +46,8 @@ Three starts were made, and only the last ran uninterrupted to the end.
      - What happened
    * - 1, 16:51 UTC
      - ``c030bb8``
-     - Stopped by hand in synthesis. A trial placement of the same RTL had the
+     - Stopped by hand in synthesis. A trial placement of an uncommitted draft of that RTL
+       (the same limiter, the ready-flag mend with 20 quiet cycles) had the
        ``out_limited_q`` path at +0.055 ns with ideal clocks at slow, 1.0 ns of it in the
        sign's fanout to the ones' complement key. Fix ``eee875c``: both compares are made
        before the sign selects one.

@@ -47,7 +47,7 @@ eco_cmd_limit_try18,024ffb0,command limit ECO: routed clean; sign-off setup and 
 eco_cmd_limit_try19,uncommitted,command limit ECO with the compare as an operator: routed; verdict setup -4.573 ns and 22 slew misses; dropped,-4.573,,0.050,,,
 eco_cmd_limit_try20,eba141f,command limit ECO: routed clean; signoff --record OPEN (slack and electrical),-3.289,-154.3,0.044,,0,3710952
 eco_cmd_limit_try21,uncommitted,command limit ECO with flags before the read mux: stopped at the plan (FIFO resynthesized),,,,,,
-place_1_2_trial,c030bb8,placed (ideal clocks; trial of the first release 1.2 RTL),0.055,0.000,,,,
+place_1_2_trial,uncommitted,placed (ideal clocks; trial of a draft of the release 1.2 RTL with the ready-flag mend at 20 quiet cycles),0.055,0.000,,,,
 release_1_2_placed,dffb1a8,placed (ideal clocks),0.290,0.000,,,,
 release_1_2_cts,dffb1a8,clock tree after its repair (placement estimates),-0.50,-13.54,-0.33,,,
 release_1_2_grt,dffb1a8,global route after its repairs,0.06,0.000,0.10,0,,

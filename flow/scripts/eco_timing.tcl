@@ -123,8 +123,8 @@ proc ::islay_free_name {prefix} {
 # Antenna nets that diodes did not mend
 # A clock relay that the legalizer put north of a macro row reaches its SRAM pin on the south
 # edge through about 800 um of Metal3 round the row, and the diodes beside the pin join that
-# wire above Metal3, so they do not count for it (clk_relay_net_47 of release_1_2 stayed at
-# 389 against 200 through three rounds with five diodes). In the extra round that follows such
+# wire above Metal3, so they do not count for it (clk_relay_net_47 of release_1_2 was at 389
+# against 200 after two rounds with five diodes). In the extra round that follows such
 # a miss, each macro input on a net over the ratio gets a buf_16 just outside the macro edge
 # beside it. The long wire then ends at the buffer's gate, seven times the SRAM pin's.
 if {[info exists ::env(ECO_ANTENNA_SPLIT)]} {
