@@ -309,7 +309,10 @@ set hold_before [llength [get_cells -quiet hold*]]
 repair_timing_helper
 set hold_after [llength [get_cells -quiet hold*]]
 utl::info FLW 945 "hold buffers inserted: [expr {$hold_after - $hold_before}]"
+source $::env(ISLAY_FLOW_DIR)/scripts/macro_diodes.tcl
+set macro_diodes [::islay_macro_diodes]
 detailed_placement
+::islay_diode_distances $macro_diodes
 check_placement -verbose
 global_connect
 global_route -allow_congestion

@@ -165,19 +165,21 @@ if {[info exists ::env(ECO_ANTENNA_SPLIT)]} {
 }
 
 # Signal nets over the fanout limit
-# The antenna diodes count as loads, and on a trial route of this design the antenna repair
-# left a buf_2 driving 4 gates and 8 diodes; repair_design reported it and left it. Such a
-# net is split along its longer side into parts of at most 8 loads, each behind a buf_4 in
-# its middle, so that each diode stays with the gates beside it.
+# Sign-off counts no antenna diode against the limit of 8, and neither does this step. A net
+# over it is split along its longer side into parts of at most 8 loads, each behind a buf_4
+# in its middle, and each diode goes with the part of the nearest gate.
 set part_master [[ord::get_db] findMaster sg13g2_buf_4]
 set parts_added 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
   set driver ""
   set loads {}
+  set diodes {}
   foreach pin [$net getITerms] {
     if {[$pin getIoType] eq "OUTPUT"} {
       set driver $pin
+    } elseif {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes $pin
     } else {
       lappend loads [list {*}[lrange [$pin getAvgXY] 1 2] $pin]
     }
@@ -189,11 +191,30 @@ foreach net [$block getNets] {
   set loads [lsort -integer -index $axis $loads]
   set parts [expr {([llength $loads] + 7) / 8}]
   set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  set groups {}
   for {set part 0} {$part < $parts} {incr part} {
     set members [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    lappend groups [lmap member $members { lindex $member 2 }]
+  }
+  foreach diode $diodes {
+    lassign [lrange [$diode getAvgXY] 1 2] diode_x diode_y
+    set best 0
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      foreach pin [lindex $groups $index] {
+        lassign [lrange [$pin getAvgXY] 1 2] x y
+        set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $diode]]
+  }
+  foreach pins $groups {
     incr parts_added
     set name [::islay_free_name eco_fanout]
-    set pins [lmap member $members { lindex $member 2 }]
     ::islay_insert_buffer $part_master $name [string map {eco_fanout_ eco_fanout_net_} $name] $net $pins \
       {*}[::islay_centroid $pins] SIGNAL
   }
@@ -239,6 +260,8 @@ foreach pin [get_pins -hierarchical *] {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(ISLAY_FLOW_DIR)/scripts/macro_diodes.tcl
+set macro_diodes [::islay_macro_diodes]
 
 # Legal places for new and resized cells only
 # Every other cell is locked while the detailed placer runs, so that no routed cell moves
@@ -256,6 +279,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+::islay_diode_distances $macro_diodes
 
 # Wires with an extended end point
 # The detailed router of this OpenROAD build reads a turn into such a point as one diagonal
@@ -329,7 +353,7 @@ foreach net [$block getNets] {
     if {[$port getIoType] eq "OUTPUT"} { incr loads }
   }
   foreach pin [$net getITerms] {
-    if {[$pin getIoType] eq "INPUT"} { incr loads }
+    if {[$pin getIoType] eq "INPUT" && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
   }
   if {$loads > 8} { incr fanouts }
 }

@@ -23,6 +23,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Diodes at the SRAM pins that the repairs have cut off
+source $::env(ISLAY_FLOW_DIR)/scripts/macro_diodes.tcl
+global_route -start_incremental
+set macro_diodes [::islay_macro_diodes]
+detailed_placement
+::islay_diode_distances $macro_diodes
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_diodes.rpt
+estimate_parasitics -global_routing
+
 # Antennas
 
 # A 30% ratio margin leaves room for the detailed router's own wiring.
