@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every check that runs on a landing: model, bench, coverage and mutants beside the flow
-# through global placement, then the project's own scan and reset scripts. Run from the root.
+# through global placement, then the project's own scan and reset scripts and the GDS antenna
+# script's self-test. Run from the root.
 set -uo pipefail
 
 mkdir -p build/check
@@ -34,6 +35,8 @@ global_status=$?
 # globally placed database. Without that database the scan shift cannot run, so it fails.
 make --no-print-directory own-reset own-reset-test > build/check/own_reset.log 2>&1 &
 reset_pid=$!
+make --no-print-directory own-antenna-test > build/check/own_antenna_test.log 2>&1 &
+antenna_pid=$!
 if [[ $global_status -eq 0 ]]; then
   make --no-print-directory own-scan own-scan-test > build/check/own_scan.log 2>&1 &
   scan_pid=$!
@@ -56,6 +59,12 @@ if [[ -n $scan_pid ]]; then
   cat build/check/own_scan.log
 fi
 record own-scan $scan_status
+
+# The GDS antenna script's self-test on small layouts; the check itself needs the final GDS
+wait $antenna_pid
+antenna_status=$?
+cat build/check/own_antenna_test.log
+record own-antenna-test $antenna_status
 
 wait $function_pid
 function_status=$?
