@@ -165,9 +165,10 @@ if {[info exists ::env(ECO_ANTENNA_SPLIT)]} {
 }
 
 # Signal nets over the fanout limit
-# Sign-off counts no antenna diode against the limit of 8, and neither does this step. A net
-# over it is split along its longer side into parts of at most 8 loads, each behind a buf_4
-# in its middle, and each diode goes with the part of the nearest gate.
+# Sign-off counts no antenna diode against the limit of 8, but repair_design does, and it
+# would buffer such a net without regard to which pin each diode serves. A net over 8 loads
+# with its diodes is therefore split here along its longer side, each part behind a buf_4 in
+# its middle, and each diode goes with the part of the nearest gate.
 set part_master [[ord::get_db] findMaster sg13g2_buf_4]
 set parts_added 0
 foreach net [$block getNets] {
@@ -184,12 +185,13 @@ foreach net [$block getNets] {
       lappend loads [list {*}[lrange [$pin getAvgXY] 1 2] $pin]
     }
   }
-  if {$driver eq "" || [llength $loads] <= 8} continue
+  if {$driver eq "" || [llength $loads] == 0 || [llength $loads] + [llength $diodes] <= 8} continue
   set xs [lmap load $loads { lindex $load 0 }]
   set ys [lmap load $loads { lindex $load 1 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set loads [lsort -integer -index $axis $loads]
-  set parts [expr {([llength $loads] + 7) / 8}]
+  set parts [expr {min([llength $loads], ([llength $loads] + [llength $diodes] + 7) / 8)}]
+  if {$parts < 2} continue
   set size [expr {([llength $loads] + $parts - 1) / $parts}]
   set groups {}
   for {set part 0} {$part < $parts} {incr part} {
@@ -218,7 +220,7 @@ foreach net [$block getNets] {
     ::islay_insert_buffer $part_master $name [string map {eco_fanout_ eco_fanout_net_} $name] $net $pins \
       {*}[::islay_centroid $pins] SIGNAL
   }
-  utl::info FLW 966 "[$net getName]: [llength $loads] loads split into $parts parts"
+  utl::info FLW 966 "[$net getName]: [llength $loads] loads and [llength $diodes] diodes split into $parts parts"
 }
 
 # Long wires over the slew limit
@@ -258,7 +260,9 @@ foreach pin [get_pins -hierarchical *] {
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+# No buffer removal: merging the global routes of a removed buffer's two nets stops with
+# GRT-0703 on this routed block
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source $::env(ISLAY_FLOW_DIR)/scripts/macro_diodes.tcl
 set macro_diodes [::islay_macro_diodes]
