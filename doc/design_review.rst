@@ -299,3 +299,15 @@ Testbench runs are named by their ``+test`` name, model tests by their function 
        from idle. The flag falls once, when no frame is left, and BIST is entered 12
        cycles later.
      - ``bist`` (its drain cases, which fail on the sequencer before the fix)
+   * - L2
+     - Antenna ratios of the final GDS with the SRAMs' own wire and gates counted, and a
+       diode counted only from the metal that joins it. Two SRAM address nets of the
+       release 1.2 layout reached 221 on Metal4 and 224 on Metal3 against 200, although
+       the router's check_antennas and sign-off's antenna check passed them, since both
+       read the macro abstract.
+     - major
+     - Every SRAM input gets an antenna diode just outside the macro edge beside it, and
+       every gate that an SRAM output drives gets one beside it, before global routing.
+       The routing step and each ECO round give a new diode to any such pin that a repair
+       has moved to a new net.
+     - ``make own-antenna`` on the final GDS

@@ -78,24 +78,24 @@ The block's own static drop limit is 2% per rail at 1.25 times the peak workload
 measured from its taps, which is 1.6% at the workload's own power. The drop of the chip
 grid down to the taps adds to it and must fit in the chip's own budget.
 
-.. list-table:: Supply at the peak workload
+.. list-table:: Supply at the peak workload (run release_1_3)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power over the workload's busy span (typical corner)
-     - 36.8 mW, so about
+     - 37.2 mW, so about
        31 mA per rail at 1.2 V
    * - Worst static drop, VDD
-     - 3.49 mV
-       (0.29%)
+     - 4.15 mV
+       (0.35%)
    * - Worst static drop, VSS
-     - 3.70 mV
-       (0.31%)
+     - 4.03 mV
+       (0.34%)
    * - Worst current density at 1.25 times that power
        (signoff/scripts/current_density.py)
-     - 37.2% of the LEF's DC limit, on
-       a VDD Metal1 followpin at (2,595, 627) um (limit 70%)
+     - 40.6% of the LEF's DC limit, on
+       a VSS Metal1 followpin at (1,282, 639) um (limit 70%)
 
 The load is heaviest in the middle of the block, so the centre taps carry more than a
 fifth of the current. The plan's 30 TopVia1 cuts per tap cover up to 28% of it through one
@@ -372,11 +372,11 @@ What was not checked
 Status
 ------
 
-The block is signed off as release 1.2, which adds the command limit and mends the ready
-flag during a BIST drain. Sign-off in the release run's ``make signoff`` (release_1_2, from
-commit ``dffb1a8``) ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
-levels, record``, and the project's own scripts passed, the scan shift self-test with the
-test case of the release commit. At the release commit ``a9d8341``, ``signoff run
-signoff/islay_wfc.toml --release`` on the same build ended with ``SIGNOFF PASS islay_wfc: 32
-passed; not applicable: frozen, levels``. Nothing is on the pending list. Release 1.1
-(release commit ``b6304c4``) was signed off the same way and has neither change.
+The block is signed off as release 1.3, which is release 1.2 with an antenna diode beside
+every SRAM pin. Sign-off in the release run's ``make signoff`` (release_1_3, from commit
+``0544e78``) ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
+levels, record``, and the project's own scripts passed, among them ``make own-antenna`` on
+the GDS. Sign-off's antenna check cannot see the SRAMs' own wire and gates, so the pending
+list keeps one row for it whose reason starts with ``tool:``, and the own check of the GDS
+stands in. Releases 1.2 (release commit ``a9d8341``) and 1.1 (``b6304c4``) were signed off
+before the GDS check existed.

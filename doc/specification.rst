@@ -872,17 +872,35 @@ their nets by up to 20% on a trial route of this placement, and
 flow/scripts/route_antennas.tcl reports each diode net's slew before and after its diodes
 in every run.
 
-The last step, flow/scripts/eco_timing.tcl, extracts the routed block, reads the
-extraction per corner with the same scale and repairs what is left of slew, setup and hold
-on the routed database, then routes the changed nets again incrementally. Ahead of that
-repair it hangs port registers nearer the mean clock arrival, as described under the clock
-tree. Nets that the repair changes are timed on Steiner estimates. Its own antenna repair
-can add diodes after its slew repair, so each round ends with a verdict on a fresh
-extraction of its result. Rounds stop at the first clean verdict, and the stage fails if a
-pin is still over its slew, capacitance or fanout limit, or a port register more than
-0.4 ns from the mean, after the third round. The ECO adds no clock buffer, so it stops
-before its repair when a load of a clock gate lies more than 400 um from the gate, because
-such a wire must be mended at the clock-tree step.
+The SRAM abstract carries only the pin's own antenna figures, so check_antennas, in the
+flow and in sign-off, never sees the wire and gates inside a macro. In the GDS they count,
+together with the route outside. We therefore give every SRAM input a diode
+(``sg13g2_antennanp``) just outside the macro edge beside it, and every gate that an SRAM
+output drives a diode beside it. flow/scripts/macro_diodes.tcl places them after the tree
+step's repair, before global routing, and the routing step and each ECO round give a new
+one to any such pin that a repair has moved to another net. Each diode carries its pin's
+name as a database property, which is how a moved pin is recognized. The 11 SRAMs have
+3,146 inputs and 704 gates on their outputs, so about 3,850 diodes are placed, 21,000 um2
+in all. Sign-off counts no diode against the fanout limit of 8, and neither does the ECO's
+verdict. repair_design does count them, so the ECO first splits any net whose gates and
+diodes together number over 8, and each diode stays with its nearest gate. ``make
+own-antenna`` then checks the final GDS with a copy of the kit's antenna deck that counts a
+diode only from the metal that joins it. The kit's limit is 200 for metal and 20 for vias.
+The check lists every metal ratio over 200 in its report, fails on one over 220 or on any
+via ratio over 20, and fails on any item of the deck's other antenna rules.
+
+The last step, flow/scripts/eco_timing.tcl, extracts the routed block, reads the extraction
+per corner with the same scale and repairs what is left of slew, setup and hold on the
+routed database, then routes the changed nets again incrementally. Ahead of that repair it
+hangs port registers nearer the mean clock arrival, as described under the clock tree. Nets
+that the repair changes are timed on Steiner estimates. Its setup repair removes no buffer,
+since merging the global routes of a removed buffer's two nets stopped it with GRT-0703 on
+this block. Its own antenna repair can add diodes after its slew repair, so each round ends
+with a verdict on a fresh extraction of its result. Rounds stop at the first clean verdict,
+and the stage fails if a pin is still over its slew, capacitance or fanout limit, or a port
+register more than 0.4 ns from the mean, after the third round. The ECO adds no clock
+buffer, so it stops before its repair when a load of a clock gate lies more than 400 um
+from the gate, because such a wire must be mended at the clock-tree step.
 
 Modes
 -----

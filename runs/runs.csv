@@ -52,3 +52,7 @@ release_1_2_placed,dffb1a8,placed (ideal clocks),0.290,0.000,,,,
 release_1_2_cts,dffb1a8,clock tree after its repair (placement estimates),-0.50,-13.54,-0.33,,,
 release_1_2_grt,dffb1a8,global route after its repairs,0.06,0.000,0.10,0,,
 release_1_2_eco,dffb1a8,timing ECO round 3 (CLEAN); signoff --record PASS,0.093,0.000,0.029,0,0,3713171
+antenna_1_eco,db9e728,routed and extracted (the ECO input); ECO round 1 stopped in its setup repair (GRT-0703),-0.46,-1.04,-0.05,,,
+release_1_3_cts,0544e78,clock tree after its repair (placement estimates),-0.52,-15.08,-0.22,,,
+release_1_3_grt,0544e78,global route after its repairs,0.03,0.000,0.04,0,,
+release_1_3_eco,0544e78,timing ECO round 1 (CLEAN); signoff --record PASS,0.325,0.000,0.049,0,0,3745576

@@ -7,19 +7,19 @@ half-plane modes, transforms the prediction back and streams out the predicted m
 commands. It is one flat block, `islay_wfc`, on IHP SG13G2 at 103 MHz, with eleven
 1024x64 SRAMs and gains loaded over APB.
 
-![Routed layout, release 1.2](runs/routed.png)
+![Routed layout, release 1.3](runs/routed.png)
 
-The block is **signed off** as release 1.2, with the command limit and the mended ready
-flag. One uninterrupted `make signoff` from a clean clone of commit `dffb1a8` with an empty
-build folder (run `release_1_2`) built every stage from synthesis to GDS, and its sign-off
-ended `SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen, levels, record`. The
-project's own scripts passed in that run except the scan shift script's self-test, whose
-`flop_moved` case moved a flop between two chains that then stayed balanced, so the check
-rightly passed it. With that case fixed (`6db822d`), `make own-checks` at the release commit
-on the same build passed every script, and `signoff run signoff/islay_wfc.toml --release` at
-the release commit `a9d8341` on the same build ended `SIGNOFF PASS islay_wfc: 32 passed; not
-applicable: frozen, levels`. Its pending list is empty.
-runs/release_1_2.rst is the record of the run.
+The block is **signed off** as release 1.3, which is release 1.2 with an antenna diode
+beside every SRAM pin. One uninterrupted `make signoff` from a clean clone of commit
+`0544e78` with an empty build folder (run `release_1_3`) built every stage from synthesis to
+GDS, and its sign-off ended `SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
+levels, record`. The project's own scripts passed in the same run, `make own-antenna`
+among them, and `make signoff` exited 0.
+Sign-off's antenna check reads the routed database, in which each SRAM is an abstract
+without its own wire and gates, so it cannot see antenna faults on the nets into and out of
+the macros. The project's own check of the GDS (`make own-antenna`) stands in for it, and
+the pending list keeps that item open with a reason that starts with `tool:`.
+runs/release_1_3.rst is the record of the run.
 
 RTL freeze is declared at commit `c29e22f`. Since then the RTL has changed three times, each
 for a reason from a report, a review or a failing test: each macro row of `wfc_mbist` got its
@@ -30,10 +30,10 @@ waited for frames (`c030bb8`, row L1 of doc/design_review.rst).
 
 ## Targets and results
 
-Every figure below comes from run `release_1_2` at commit `dffb1a8`, from the report of its
+Every figure below comes from run `release_1_3` at commit `0544e78`, from the report of its
 `signoff run signoff/islay_wfc.toml --record` unless another source is named.
-runs/signoff.csv holds the recorded figures, and runs/release_1_2.rst is the record of the
-run. Release 1.1's figures are in runs/release_1_1.rst.
+runs/signoff.csv holds the recorded figures, and runs/release_1_3.rst is the record of the
+run. The figures of releases 1.1 and 1.2 are in runs/release_1_1.rst and runs/release_1_2.rst.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -41,29 +41,45 @@ run. Release 1.1's figures are in runs/release_1_1.rst.
 | Frame interval, frames back to back | 68,000 cycles | 58,629 (bench `saturated`) |
 | Cells, planned about 32,000 | 64,000 ceiling | 30,753 (37,543 with ABC buffers) |
 | Lane count | 1 to 2 | 1 (two lanes give 39,038 cells in release 1.1, run `synth_lanes2`) |
-| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.093 / +3.166 / +4.054 ns |
-| Setup slack, shift, slow / typical / fast | 0 ns | +4.569 / +6.618 / +7.791 ns |
-| Hold slack, every mode, slow / typical / fast | 0 ns | +0.196 / +0.103 / +0.029 ns |
-| Port register skew from the mean clock arrival | 0.5 ns | 0.174 ns at slow, 0.144 typical, 0.142 fast; 0 of 171 port registers over |
-| Clock pin slew at typical | 150 ps | 78 ps |
+| Setup slack, func and mbist, slow / typical / fast | 0 ns | +0.325 / +3.139 / +4.057 ns |
+| Setup slack, shift, slow / typical / fast | 0 ns | +4.529 / +6.595 / +7.781 ns |
+| Hold slack, every mode, slow / typical / fast | 0 ns | +0.208 / +0.120 / +0.049 ns |
+| Port register skew from the mean clock arrival | 0.5 ns | 0.180 ns at slow, 0.180 typical, 0.179 fast; 0 of 171 port registers over |
+| Clock pin slew at typical | 150 ps | 76 ps |
 | Slew, capacitance and fanout limits | none over | none over |
 | Global route overflow | 0 | 0 |
-| Router violations and antennas | 0 | 0 and 0 |
+| Router violations and antennas (sign-off, routed database) | 0 | 0 and 0 |
+| Antenna ratio in the GDS, the SRAMs' wire and gates counted (`make own-antenna`) | 200 on metal, 20 on vias; the check fails over 220 on metal | no SRAM net listed; one net at 200.7 on Metal4 (`net10918`, a clock gate's SCE pin), none over 220 |
 | DRC, the kit's KLayout deck (main rules) | clean | clean |
 | LVS | clean | clean, the SRAMs as the kit's black boxes |
-| Utilization at 1.6:1, long side south | 52% | 51.75% (signoff/scripts/utilization.py, 52% +- 0.5) |
+| Utilization at 1.6:1, long side south | 52% | 52.20% (signoff/scripts/utilization.py, 52% +- 0.5) |
 | Outline | 1.6:1 | die 3,428.25 x 2,128.14 um (7,295,796 um2, 1.61:1), core 3,408.00 x 2,105.46 um |
 | Bench on RTL, 12 runs | pass | pass |
 | Bench on the synthesized and final netlists, BIST and the stuck-bit run included | pass | pass |
-| Line and branch coverage | 90% | 99.3% and 98.6% at the release commit (`--release`); 98.8% and 98.2% in `--record`, before the drain cases |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20) at the release commit; 85% control in `--record`, before the drain cases |
+| Line and branch coverage | 90% | 99.3% and 98.6% |
+| Mutants caught, all modules / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) |
 | Equivalence, final netlist against synthesis | proved | proved |
 | Final netlist against the RTL | proved | pass (41 of 20,299 compare points on random cycles) |
-| Power of the workload's busy span | planned 100 mW | 37.0 mW |
+| Power of the workload's busy span | planned 100 mW | 37.2 mW |
 | Static IR drop per rail (2% at 1.25 times, so 1.6% at the workload) | 1.6% | 0.35% VDD, 0.34% VSS |
-| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 39.4% (a VSS Metal1 followpin at (1,282, 639) um), signoff/scripts/current_density.py |
+| Supply current density at 1.25 times the workload | 70% of the LEF's DC limit | 40.6% (a VSS Metal1 followpin at (1,282, 639) um), signoff/scripts/current_density.py |
 | Scan shift through every chain, final netlist | pass | pass, 8 chains of 712 to 713 flops |
 | No unknown control output after reset, both netlists | pass | pass |
+
+## Release 1.3
+
+Release 1.3 changes only the layout. In a build of release 1.2, two SRAM address nets were
+over the antenna ratio in the GDS once the wire and gates inside the macros were counted
+(221 and 224 against 200), although check_antennas passed them, since it reads the macro
+abstract. Every SRAM input now has an antenna diode just outside the macro edge beside it,
+and every gate that an SRAM output drives has one beside it (flow/scripts/macro_diodes.tcl,
+the specification's Timing closure section). The tree step places 3,850 of them, and the
+routing step and the ECO add one wherever a repair has moved such a pin to another net;
+the final layout has 4,374 diodes in all. `make own-antenna` checks the GDS with a copy of
+the kit's antenna deck that counts a diode only from the metal that joins it, and lists no
+SRAM net. The timing ECO no longer removes buffers in its setup repair (GRT-0703 on this
+block), and its fanout split keeps each diode with its nearest gate. Utilization rose from
+51.75% to 52.20%.
 
 ## Release 1.2
 
@@ -132,18 +148,24 @@ sign-off) and the project's own scripts.
 Closed in release 1.0: the clock slew and fanout of `u_mbist`'s gated tree, slew,
 capacitance and fanout everywhere, and current density. Closed in release 1.1: port skew
 and utilization, both through the clock tree. Closed in release 1.2: the command limit and
-the ready flag's fall during a BIST drain.
+the ready flag's fall during a BIST drain. Closed in release 1.3: antenna ratios of the
+nets into and out of the SRAMs in the GDS.
 
-Open: nothing. Release 1.2 has no pending row.
+Open: one pending row, `own-antenna`, whose reason starts with `tool:`. Sign-off's antenna
+check cannot see the SRAMs' own wire and gates, so `make own-antenna` checks the GDS in its
+place. It passes on release 1.3.
 
 Seen and left as they are:
 
-- The timing ECO's first two rounds of release_1_2 left `clk_relay_net_47` over the
-  antenna ratio (389 against 200 on Metal3), because the legalizer put that clock relay
-  north of `u_fb1` while the pin that it drives sits on the macro's south edge. The third
-  round's diodes mended it. The stage now has one more round for such a net, which buffers
-  it beside the macro pin. It was tried on a copy of round 2's database (clean), and the
-  release run did not need it.
+- The timing ECO has one more round for a net still over the antenna ratio after its
+  last round, which buffers the net beside its macro pins. It was tried only on a copy of
+  a release 1.2 ECO database (clean), and neither release 1.2 nor release 1.3 reached it,
+  so that branch of the make rule has never run.
+- The diodes of the SRAM pins land up to 74 um from their pins after legalization, since
+  the rows under the pin edges are full. The GDS check lists none of those nets.
+- One net, `net10918` to the SCE pin of `synth_clock_gate_15`, reads 200.7 on Metal4 in
+  the GDS check, over the kit's 200 and under the check's 220. check_antennas, in the ECO
+  and in sign-off, passes it.
 - The global route estimate of the port registers' clock arrival differs from the
   extraction by up to about 0.2 ns at slow. The ECO's balancing on the extraction closes
   the skew, so the miss costs an ECO pass, not a sign-off item.
@@ -166,7 +188,8 @@ Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 The test command is `make check`. It runs the reference model's tests, the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its gate, the floorplan and scan check and sign-off's early run on that
-database, and the project's own reset and scan-shift scripts. Legal placement is left to
+database, the project's own reset and scan-shift scripts and the self-test of its GDS
+antenna script. Legal placement is left to
 `make signoff`. `.ci/run` installs what is missing and calls it.
 
 | Command | What it does |
@@ -178,12 +201,13 @@ database, and the project's own reset and scan-shift scripts. Legal placement is
 | `make flow-views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/be/views, the kept views copied into views/ and the picture into runs/ |
 | `make flow-records` | cell area by class at four stages and the clock correlation, in build/be/records |
 | `make signoff` | everything above from a clean checkout, then `signoff run --record`, the own scripts and the IR and current reports |
-| `make own-checks` | the project's own scripts (scan shift, reset, current density, utilization) |
+| `make own-checks` | the project's own scripts (scan shift, reset, current density, utilization, antenna ratios of the GDS) |
 
 `build/` should be a link to a folder outside the checkout, for example under
-/var/cache. On this machine the flow through placement took 27 minutes on 4 threads, the
-back end 3 hours 15 minutes on 8 beside other work, and a sign-off run 52 minutes
-(release_1_2).
+/var/cache. On this machine the flow through placement took 14 minutes on 4 threads, the
+back end 57 minutes on 8, a sign-off run 30 minutes and the own scripts 28
+(release_1_3, beside another run's sign-off). The GDS antenna check alone took 18 to 21
+minutes on 8 threads.
 
 ## Layout of the repository
 
