@@ -199,6 +199,15 @@ passes ``net10918``.
 Not run
 -------
 
-``signoff run --release`` was not run on release 1.3. The RTL and the bench are those of
-release 1.2, whose ``--release`` run passed. The kit's extra DRC rules and density were not
-checked, as in every release.
+The kit's extra DRC rules and density were not checked, as in every release.
+
+Release verdict
+---------------
+
+At the release commit ``2896a93``, which holds this run's views, picture and figures,
+``signoff run signoff/islay_wfc.toml --release`` on the same build ended::
+
+    SIGNOFF PASS islay_wfc: 32 passed; not applicable: frozen, levels
+
+with the same slacks, 99.3% of lines and 98.6% of branches covered, and 27 of 30 mutants
+caught (18 of 20 in control logic).

@@ -14,7 +14,9 @@ beside every SRAM pin. One uninterrupted `make signoff` from a clean clone of co
 `0544e78` with an empty build folder (run `release_1_3`) built every stage from synthesis to
 GDS, and its sign-off ended `SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
 levels, record`. The project's own scripts passed in the same run, `make own-antenna`
-among them, and `make signoff` exited 0.
+among them, and `make signoff` exited 0. At the release commit `2896a93`, on the same
+build, `signoff run signoff/islay_wfc.toml --release` ended `SIGNOFF PASS islay_wfc: 32
+passed; not applicable: frozen, levels`.
 Sign-off's antenna check reads the routed database, in which each SRAM is an abstract
 without its own wire and gates, so it cannot see antenna faults on the nets into and out of
 the macros. The project's own check of the GDS (`make own-antenna`) stands in for it, and
