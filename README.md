@@ -70,7 +70,8 @@ run. The figures of releases 1.1 and 1.2 are in runs/release_1_1.rst and runs/re
 
 ## Release 1.3
 
-Release 1.3 changes only the layout. In a build of release 1.2, two SRAM address nets were
+Release 1.3 changes only the back end: the RTL, constraints, floorplan and placement are
+those of release 1.2. In a build of release 1.2, two SRAM address nets were
 over the antenna ratio in the GDS once the wire and gates inside the macros were counted
 (221 and 224 against 200), although check_antennas passed them, since it reads the macro
 abstract. Every SRAM input now has an antenna diode just outside the macro edge beside it,
