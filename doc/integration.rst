@@ -376,9 +376,9 @@ The block is signed off as release 1.3, which is release 1.2 with an antenna dio
 every SRAM pin. Sign-off in the release run's ``make signoff`` (release_1_3, from commit
 ``0544e78``) ended with ``SIGNOFF PASS islay_wfc: 31 passed; not applicable: frozen,
 levels, record``, and the project's own scripts passed, among them ``make own-antenna`` on
-the GDS. At the release commit ``2896a93``, ``signoff run
-signoff/islay_wfc.toml --release`` on the same build ended with ``SIGNOFF PASS islay_wfc:
-32 passed; not applicable: frozen, levels``. Sign-off's antenna check cannot see the SRAMs' own wire and gates, so the pending
-list keeps one row for it whose reason starts with ``tool:``, and the own check of the GDS
-stands in. Releases 1.2 (release commit ``a9d8341``) and 1.1 (``b6304c4``) were signed off
-before the GDS check existed.
+the GDS. At the release commit ``2896a93``, ``signoff run signoff/islay_wfc.toml
+--release`` on the same build ended with ``SIGNOFF PASS islay_wfc: 32 passed; not
+applicable: frozen, levels``. Sign-off's antenna check cannot see the SRAMs' own wire and
+gates, so the pending list keeps one row for it whose reason starts with ``tool:``, and the
+own check of the GDS stands in. Releases 1.2 (release commit ``a9d8341``) and 1.1
+(``b6304c4``) were signed off before the GDS check existed.
